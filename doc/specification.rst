@@ -1,0 +1,330 @@
+Bullhead-RTE specification
+==========================
+
+Bullhead-RTE is the residual tiling and transform engine of the VVC/AVS3 transcoder. The transcoder has eight encoder cores with two engines each, and this block is one engine. It takes a CU of up to 32x32 with its descriptor from the mode-decision loop, tiles it into transform regions, runs the forward transform towards the quantizer and the inverse transform on the dequantized result, and returns the reconstructed residual and a rate-distortion cost for every region. It is hardened as one flat block, ``bullhead_rte``, in ASAP7 at 1.0 GHz, with about 50,000 placed cells and eight SRAM macros.
+
+This specification is the implementation plan. The behaviour at the ports and registers is given in the Bullhead-RTE interface, the matrices and stage shifts in Bullhead-RTE transform matrices, and the chip-level view in the Bullhead-RTE integration notes. The requirements are those of the Bullhead-RTE block implementation specification.
+
+Data flow
+---------
+
+A descriptor enters ``rte_desc_in``, which checks it against the supported set, computes its regions and allocates the CU slot named by its tag. The residual enters ``rte_residual_in`` and is written into the residual banks by row parity. When a region's residual is complete, ``rte_scoreboard`` marks it ready, and ``rte_scheduler`` issues it to the forward lane in dependency order. The forward lane reads the region from the banks, transforms it and hands sixteen coefficients a round to ``rte_coef_out``, which packs them into 256-bit beats for the quantizer. Dequantized beats come back through ``rte_dq_in`` into the inverse lane. Its results leave through ``rte_recon_out``, and ``rte_distortion`` compares them with the original residual, read from the banks again, to form the cost record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - cells (estimate)
+   * - ``rte_desc_in``
+     - descriptor register, check, region table, four CU slots
+     - 800
+   * - ``rte_residual_in``
+     - residual intake, position count, bank write requests
+     - 1,000
+   * - ``rte_residual_banks``
+     - four single-port banks, arbitration, forward read stream, distortion reads
+     - 1,500
+   * - ``rte_scheduler``
+     - forward issue in dependency order, inverse order queue
+     - 2,500
+   * - ``rte_scoreboard``
+     - state of 16 regions, slot release
+     - 2,500
+   * - ``rte_coef_table``
+     - broadcast coefficient table, one port for each lane
+     - 8,000
+   * - ``rte_lane`` (``u_fwd_lane``, ``u_inv_lane``)
+     - sequencer, input staging, 16 MAC columns, scaling, transpose
+     - 2 x 13,000
+   * - ``rte_mac_column``
+     - 16-bit by 8-bit signed multiply and accumulate
+     - 500 each, inside the lanes
+   * - ``rte_coef_out``
+     - output buffer and skid for the registered ``coef_ready``
+     - 1,800
+   * - ``rte_dq_in``
+     - 256-bit intake with rate
+     - 1,300
+   * - ``rte_recon_out``
+     - inverse result buffer, 64-bit output with skid
+     - 700
+   * - ``rte_distortion``
+     - SSE, cost, cost queue
+     - 3,500
+   * - ``rte_axi_regs``
+     - AXI4-Lite slave and registers
+     - 1,500
+   * - wrappers
+     - ``rte_sram_sp_256x64``, ``rte_sram_2p_128x64``, ``rte_clock_gate``
+     - 300
+   * - total
+     -
+     - about 50,000
+
+The size parameter is ``MAC_COLUMNS`` in ``rte_pkg``. The requirements allow 12 to 20 columns, but only 16 meets both the 4x4 latency and the throughput scaled to the column count (see `Sizes and margins`_), so it is 16. The first synthesis counts the cells; where the count differs from the estimate, this table is corrected and the column count stays.
+
+Regions and transforms
+----------------------
+
+The descriptor format, the supported set and the tiling rules are given in the interface. Each region is transformed as a whole by one lane pass pair. A region of width w and height h has a horizontal transform of w points and a vertical one of h points, each of type DCT-II, DST-VII or DCT-VIII, with the matrices of the CU's standard.
+
+Forward, the first pass transforms the rows (w points) and the second the columns (h points). Inverse, the first pass transforms the columns and the second the rows. Each pass computes ``y = clip16((sum + offset) >> shift)``, where ``offset`` is ``1 << (shift - 1)`` and clip16 limits to -32768 to 32767. The shifts are given in Bullhead-RTE transform matrices (Stage shifts). The sums are exact: a product is at most 2^15 x 2^7 and a pass has at most 32 taps, so 28 bits and a sign suffice.
+
+Lanes
+-----
+
+Both lanes are instances of ``rte_lane``, the forward one with ``INVERSE`` 0 and the inverse one with ``INVERSE`` 1. A lane has 16 MAC columns. A column multiplies a 16-bit sample by an 8-bit signed coefficient and accumulates over the taps of one output. It has two pipeline stages (multiply to carry-save, accumulate), and the scaling stage (offset, arithmetic shift, clip) is a third.
+
+Mapping
+~~~~~~~
+
+In an N-point pass, the columns form 16/N groups of N for N of 4, 8 and 16. Each group computes the N outputs of one input vector (a row or a column), so a round of N cycles computes 16/N vectors. For N of 32 one group of 16 columns computes outputs 0 to 15 of a vector in a round of 32 cycles and outputs 16 to 31 in the next. In each cycle of a round the sample at tap t of each group's vector is broadcast to that group, and column c receives the coefficient of output ``c mod N`` (plus 16 in the second half of a 32-point vector) at tap t, from the coefficient table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass size N
+     - groups
+     - vectors a round
+     - cycles a round
+     - cycles for a square N x N pass
+   * - 4
+     - 4
+     - 4
+     - 4
+     - 4
+   * - 8
+     - 2
+     - 2
+     - 8
+     - 32
+   * - 16
+     - 1
+     - 1
+     - 16
+     - 256
+   * - 32
+     - 1
+     - 1/2
+     - 32
+     - 2,048
+
+A round takes 16 input samples (32 for N of 32, over its two halves) and produces 16 results. The input of a round is the next 16 samples of the region in the order of the first pass: for the forward lane the residual row by row, which the bank read stream supplies as one 256-bit input beat of four consecutive words; for the inverse lane the coefficients column by column, which is exactly one dequantized beat. The 16 results of a round are also consecutive in the output order: one coefficient beat in the forward lane, and four reconstructed beats in the inverse lane. A w x h region has w*h/16 rounds in each pass.
+
+The first pass writes its results into a transpose buffer, and the second pass reads them in tap order: at tap t of a round it reads the word that holds intermediate vector t for the round's groups. So the second pass can start in the cycle after the first pass ends wherever the intermediate vector that tap t needs has been written by then. For 8x8 that holds: the last round of the first pass writes vectors 6 and 7 by cycle 38 of the region and the second pass reads them in cycles 38 and 39. For smaller second passes the sequencer waits the few cycles that the last writes need. An 8x8 region therefore takes 64 cycles, and consecutive 8x8 regions follow with no gap.
+
+Each lane has two ``rte_sram_2p_128x64`` transpose buffers, which alternate between regions. A buffer holds 512 samples, so a 32x32 region uses both and the next region starts its first pass after its second pass ends. A 4x4 region bypasses the buffers through a 16-entry register transpose.
+
+Flow control
+~~~~~~~~~~~~
+
+A lane has no stall that freezes its pipeline. Its sequencer starts a round only when the round can finish: a first-pass round needs its input beat in the lane's input staging, and a second-pass round needs one credit for its 16 results. Otherwise the sequencer issues an empty cycle, which flows down the pipeline with its valid bit low while earlier results drain. The consumer of a lane's results returns a credit whenever it frees a result entry. So missing input, a missing issue, a low ``coef_ready`` or ``rec_ready`` and a full cost queue all turn into gaps between rounds, and each lane waits only for its own input and its own output.
+
+This replaces a lane-wide stall net. A stall taken from the registered quantizer ready would have to reach every register of the lane and its broadcast path in the next cycle, and a stall shared by both lanes deadlocks when the quantizer's input waits on its output. With credits the only wide control nets are the pipeline valid bits, which are registered at every stage.
+
+The forward lane's consumer is ``rte_coef_out``, with four result entries. The inverse lane's consumer is ``rte_recon_out``, also with four entries of 16 samples, and an entry is freed only when both the reconstruction output and the distortion unit have taken it. A full cost queue stops the distortion unit, which holds back the inverse lane's credits.
+
+4x4 inverse latency
+~~~~~~~~~~~~~~~~~~~
+
+A 4x4 region is one dequantized beat. The inverse lane knows the region to expect from the inverse order queue before the beat arrives, so the coefficient table is addressed ahead of the data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - beat accepted into the ``rte_dq_in`` register
+   * - 1
+     - lane input staging
+   * - 2 to 5
+     - first pass, four taps
+   * - 6 to 7
+     - multiply and accumulate drain
+   * - 8
+     - scaling, write to the register transpose
+   * - 9 to 12
+     - second pass, four taps
+   * - 13 to 14
+     - drain
+   * - 15
+     - scaling
+   * - 16 to 19
+     - four reconstructed beats, the last taken at the edge that ends cycle 19
+
+The interface bounds the latency at 20 edges. This budget reaches 19 or 20, depending on whether the output register of ``rte_recon_out`` is loaded in the scaling cycle.
+
+Coefficient table
+-----------------
+
+``rte_coef_table`` sits between the lanes and has one read port for each lane. A port is addressed by standard, type, size, direction, first output (0 or 16) and tap, and returns 16 coefficients of 8 bits, one for each MAC column, in a register. The lane registers them once more at its middle, so the broadcast never crosses more than half a lane in one cycle. For the forward direction column c gets ``T[first + (c mod N)][tap]``, and for the inverse direction ``T[tap][first + (c mod N)]``, where T is the N-point matrix with rows as basis functions.
+
+The table stores no full matrices. Every matrix of both standards is built from a short list of magnitudes, one list for DCT-II of each standard and one for DST-VII of each size and standard, with a sign and an index that follow from the row and column numbers, and DCT-VIII rows are DST-VII rows reversed with alternating signs. Bullhead-RTE transform matrices gives the lists and the rules. Each column of a port computes its index and sign and selects from the lists, so the table holds a few hundred constants.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - size (um)
+     - use
+   * - ``u_residual_bank[0:3]``
+     - ``fakeram_256x64``, single port
+     - 16.72 x 42.0
+     - original residual
+   * - ``u_transpose[0:3]``
+     - ``fakeregfile_128x64``, one read and one write port
+     - 8.36 x 33.6
+     - transpose buffers, two for each lane
+
+Every macro is reached through its wrapper and has a behavioural model in rtl/macros/. The kit gives each macro one typical Liberty view (0.7 V, 25 C) and no GDS, so timing through them carries a 10% derate and figures that rest on them are estimates.
+
+Residual banks
+~~~~~~~~~~~~~~
+
+A word holds four samples of one row. Slot s uses banks ``2*(s/2)`` (even rows) and ``2*(s/2)+1`` (odd rows). Row y and column x of the CU (in CU coordinates, not region coordinates) are at word ``128*(s mod 2) + 8*(y/2) + x/4`` of bank ``2*(s/2) + (y mod 2)``. A 32x32 CU fills 128 words in each of its two banks, and a CU never shares a word with another.
+
+Each bank serves one access a cycle, chosen in this order: forward read, distortion read, residual write. The forward read stream fetches the words of a region in row order, alternating between the even and odd bank, and assembles each four consecutive words into one input beat for the forward lane; it keeps two beats ahead of the lane. The distortion unit reads the four words behind each inverse result entry. A residual write that loses waits in the intake register, and ``res_ready`` falls while it waits.
+
+Transpose buffers
+~~~~~~~~~~~~~~~~~
+
+A word holds four samples of one intermediate vector. The first pass writes vector v, samples 4q to 4q+3, at word ``v*(n2/4) + q``, where n2 is the size of the second pass. For a 32x32 region the words of vectors 0 to 15 go to the first buffer and those of vectors 16 to 31 to the second. The lane never reads a word in the cycle in which it writes it.
+
+Scheduling and the scoreboard
+-----------------------------
+
+``rte_desc_in`` holds the descriptor of each slot and its region table (origin, size and types of up to four regions). ``rte_scoreboard`` holds for each of the 16 regions (slot, index) one of these states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+   * - idle
+     - no region
+   * - filling
+     - residual arriving or not yet arrived
+   * - ready
+     - residual complete, waiting for the forward lane
+   * - forward
+     - in the forward lane or its output
+   * - returning
+     - coefficients sent, waiting for the dequantized beats
+   * - inverse
+     - in the inverse lane, the reconstruction output or the distortion unit
+   * - done
+     - cost record accepted
+
+A slot also keeps the age of its CU (descriptor order), the index of the next region to issue, whether its ``res_last`` beat has been taken, and whether its last cost record has been accepted. It is released when both hold.
+
+The scheduler issues one region at a time to the forward lane: among the slots whose next region is ready, the oldest. The issue carries the region's tag, index, standard, size and types to the forward lane and the bank read stream, and pushes the same into the inverse order queue (16 entries, enough for every region in the block). The inverse lane takes its commands from that queue, because the quantizer returns regions in the order it received them. ``rte_dq_in`` compares each beat's tag and region with the head of the queue and sets ``ERROR.DQ`` on a mismatch.
+
+An ISP region's residual depends on the reconstruction of the region before it, so it arrives late and is simply not ready until then. The scheduler needs no rule of its own for it, and other CUs' regions pass it meanwhile. An unsupported descriptor's slot has no regions; its error record is queued in the distortion unit's cost queue at once.
+
+Distortion and cost
+-------------------
+
+For each inverse result entry the distortion unit reads the four original words from the banks, forms the four-sample differences of each word (17 bits), squares them and adds them into the region's 44-bit sum. The rate R of the region arrives with its last dequantized beat and is kept in the inverse order queue entry. At the region's end the unit computes ``lambda*R`` (24 by 16 bits) over two pipeline stages, adds 128, shifts right by 8, adds D, and queues the record. The cost queue has four entries and drives ``cost_valid`` from a register.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``clk``
+     - port ``clk``
+     - 1.0 ns (func), 10.0 ns (shift)
+     - core
+   * - ``axi_clk``
+     - output of ``u_axi_clock_gate``, a clock gate on ``clk`` enabled by the registered ``axi_phase``
+     - 2.0 ns (func)
+     - AXI4-Lite slave and ``CONTROL``
+
+The modes are ``func`` and ``shift``. In shift mode ``scan_en`` is high, it opens every clock gate, and ``axi_clk`` is not defined. The AXI4-Lite clock is divided from the same source as the core clock, so the block forms ``axi_clk`` by gating ``clk`` with ``axi_phase`` and both clocks share one tree. Paths between the domains are timed as paths between related clocks, with one core cycle, and need no synchronizer. There is no asynchronous input.
+
+Resets are synchronous and active low, because no ASAP7 scan flop has an asynchronous reset. A synchronous reset reaches only registers whose clock runs, so every unit clock gate's enable includes ``reset_active``, a register that samples ``!rst_n`` on the free-running clock. Once ``rst_n`` is low, every gate opens at the second edge, and the least reset length of 16 cycles leaves room for the deepest gated register group. The ``axi_clk`` gate is the exception: its enable is the registered ``axi_phase`` alone (``scan_en`` at its test pin), so ``axi_clk`` keeps its 2 ns period through a core reset, and the integrator keeps ``axi_phase`` toggling through ``s_axi_aresetn``. The ``axi_phase`` register has no reset.
+
+Clock gating has two levels. Unit gates sit at the first level below the root: each lane, the coefficient table, the distortion unit and the residual path (intake and banks). A unit gate's enable is the unit's registered busy state, the request that wakes it, and ``reset_active``; it closes when the unit is idle, which is what brings parked power under 15% of full load. Register-group gates, inferred by synthesis from register enables, sit below them. Every gate takes ``scan_en`` as its test enable.
+
+Scan
+----
+
+Every flop is a scan flop (ASAP7 SDFH) on one of 16 chains whose lengths differ by one flop at most. Flops are swapped after the floorplan and stitched by location after the first global placement. ``scan_en`` is buffered as a tree. The scan ports stand in the RTL from the start, with ``scan_out`` tied low until the chains are stitched.
+
+Sizes and margins
+-----------------
+
+Throughput. An 8x8 2-D transform is 2 x 8 x 8 x 8 = 1,024 multiply-accumulates, which is 64 cycles at 16 columns. With C columns it is 1,024/C cycles if C divides the rounds evenly. At 12 columns an 8-point round uses only 8 columns (one group), so an 8x8 takes 86 cycles, which scaled by 12/16 is 64.5 and misses 64. At 20 columns two groups of 8 use 16 columns and an 8x8 takes 52 cycles, 65 when scaled. At 12 columns a 4x4 pass also takes two rounds, which puts the last 4x4 sample at cycle 27. Only 16 meets the locked goals.
+
+CU slots. A CU holds its slot from its residual to its last cost record: about 16 cycles of intake, 64 in the forward lane, the quantizer round trip Q, 64 in the inverse lane and about 10 for the cost, so about 154 + Q cycles. To keep both lanes busy on 8x8 CUs a CU must finish every 64 cycles, so the slots needed are (154 + Q)/64, which is 3.4 at the stated Q of 64. Two slots would leave each lane busy about 55% of the time. So the engine has four slots, and the banks are sized to hold four 32x32 CUs (4 x 1,024 samples of 16 bits, 64 KB in all).
+
+Stage budget. Every flop is an SDFH scan flop. At the slow corner its clock-to-QN is about 125 ps in RVT (94 ps in LVT) and its setup about 37 ps (24 ps). With 30 ps of setup uncertainty and 5% OCV on the logic and on the part of the 350 ps tree that two registers do not share (about 30 ps), a stage has about 735 ps of logic with RVT flops and 778 ps with LVT flops. Flops are LVT. A MAC column's multiply stage (a radix-4 Booth array of four partial products and a 4:2 compressor) and its accumulate stage (a carry-save add of 29 bits) each fit one stage, and the carry-propagate add is placed in the scaling stage with the shift and clip.
+
+Port budgets. Input and output delays are counted from the mean clock arrival at the registers: 400 ps for the quantizer streams, 500 ps for prediction, 450 ps for reconstruction and cost, and 1.1 ns of ``axi_clk`` for AXI4-Lite. Every port goes straight to or from a register, so a port path has 500 to 600 ps for its wire, and the 256-bit quantizer buses, which converge on the north edge, meet their registers at the edge.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle with the long edges north and south. At 50,000 cells the standard cells are estimated at 9,000 um2, and the eight macros occupy 3,930 um2. At 54% utilization the core is then about 24,000 um2, or 196 x 122 um. The outline is fixed at RTL freeze from the measured cell area.
+
+::
+
+    north: coef_* (west half) ................ dq_* (east half)
+    +----------------------------------------------------------------+
+    | forward lane (MAC columns)    | coef  | inverse lane (MAC cols) |
+    |   [T0][T1]         coef_out   | table |  dq_in        [T2][T3]  |
+    |                               |       |                         |
+    |----------------------------------------------------------------|
+    | [B0]ch[B1][B2]ch[B3]  residual_in  scheduler   | distortion     |
+    |                       desc_in  scoreboard  axi | recon_out      |
+    +----------------------------------------------------------------+
+    west: res_*, desc_*   south: s_axi_*, clk, rst_n, axi_phase, scan   east: rec_*, cost_*
+
+The lanes lie under their quantizer pins, so the 256-bit buses enter straight down into them, and the coefficient table is centred between the lanes, so its broadcast spans both. The residual banks stand in one row of four along the south-west edge, about 42 um tall, mirrored in pairs so that each pair's pins face a shared channel where its multiplexers are placed. The south band is about 45 um tall and the lane band about 77 um. Each lane's transpose buffers stand inside the lane unrotated (R0 or MY), with their pin edge facing the lane's logic, because a rotated buffer's M4 supply rails would run parallel to the M5 macro grid and never meet it. North pins follow the quantizer's pin order (integration notes). Pins on the north and south edges use M5 and M7, and those on the east and west edges M4 and M6.
+
+Signals route on M2 to M7. Power uses M1 rails, a macro grid on M5 over the macros' M4 supply pins, and a mesh on M8 and M9 whose straps are the block's supply pins. Static IR drop is at most 3% on each rail. The requirements give 4 mW for each 256x64 bank and 3 mW for each 128x64 buffer at full activity. The kit's Liberty already gives each buffer about 5.4 mW from its two clock pins, and sign-off adds its macro power on top of Liberty power, so the IR analysis adds only the shortfall of the banks, and the grid around the buffers is sized for 5.4 mW.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+     - measured by
+   * - core clock
+     - 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV; hold also at FF
+     - sign-off timing
+   * - uncertainty
+     - 30 ps setup, 10 ps hold
+     - sign-off timing
+   * - core clock insertion delay
+     - at most 350 ps
+     - own script
+   * - SLVT share
+     - at most 28% of cells
+     - own script
+   * - standard-cell idle power
+     - at most 15% of full load
+     - own script, two windows of the sustained workload
+   * - static IR drop
+     - at most 3% per rail
+     - sign-off ir
+   * - 8x8 throughput
+     - 64 cycles per lane, scaled to 16 columns
+     - bench, ``lane_cycles_8x8``
+   * - 4x4 inverse latency
+     - at most 20 cycles
+     - bench, ``inverse_4x4_latency``
