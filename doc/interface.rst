@@ -215,7 +215,7 @@ The block tiles each CU of width W and height H into transform regions. Regions 
      - (i*W/P, 0)
      - DCT-II, DCT-II
 
-For SBT only the coded part is a region. The part outside it has a zero residual and is not sent, transformed or reconstructed.
+SBT is supported in both standards, with the same types. For SBT only the coded part is a region. The part outside it has a zero residual and is not sent, transformed or reconstructed.
 
 A descriptor is unsupported when any of these holds:
 
@@ -285,7 +285,7 @@ The block sends one 64-bit cost record for every region, in the order in which t
    * - 63:54
      - zero
 
-For a region, the distortion D is the sum over its samples of ``(s - r)^2``, where s is the residual sample as received and r the reconstructed sample as sent. The cost is ``D + floor((lambda*R + 128) / 256)``, where lambda is the descriptor's 24-bit field and R the region's rate: lambda*R is rounded half up to an integer and added to D. The largest cost, 1024 regions samples of (2^16)^2 plus 2^32, fits in 48 bits, so no record saturates. An error record has cost 0, region 0, last 1 and error 1.
+For a region, the distortion D is the sum over its samples of ``(s - r)^2``, where s is the residual sample as received and r the reconstructed sample as sent. The cost is ``D + floor((lambda*R + 128) / 256)``, where lambda is the descriptor's 24-bit field and R the region's rate: lambda*R is rounded half up to an integer and added to D. D is below 2^44 (1,024 samples, each difference below 2^17) and the rate term below 2^32, so the cost fits in 48 bits and no record saturates. An error record has cost 0, region 0, last 1 and error 1.
 
 The cost record of a region and its reconstructed beats leave on separate ports, and their relative order is free: the record may be offered before or after the region's last ``rec`` beat is taken.
 

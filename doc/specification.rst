@@ -69,7 +69,7 @@ Regions and transforms
 
 The descriptor format, the supported set and the tiling rules are given in the interface. Each region is transformed as a whole by one lane pass pair. A region of width w and height h has a horizontal transform of w points and a vertical one of h points, each of type DCT-II, DST-VII or DCT-VIII, with the matrices of the CU's standard.
 
-Forward, the first pass transforms the rows (w points) and the second the columns (h points). Inverse, the first pass transforms the columns and the second the rows. Each pass computes ``y = clip16((sum + offset) >> shift)``, where ``offset`` is ``1 << (shift - 1)`` and clip16 limits to -32768 to 32767. The shifts are given in Bullhead-RTE transform matrices (Stage shifts). The sums are exact: a product is at most 2^15 x 2^7 and a pass has at most 32 taps, so 28 bits and a sign suffice.
+The block provides these transforms only; the AVS3 dedicated 4x4 intra transform and secondary transforms are outside it. Forward, the first pass transforms the rows (w points) and the second the columns (h points). Inverse, the first pass transforms the columns and the second the rows. Each pass computes ``y = clip16((sum + offset) >> shift)``, where ``offset`` is ``1 << (shift - 1)`` and clip16 limits to -32768 to 32767. The shifts are given in Bullhead-RTE transform matrices (Stage shifts). The sums are exact: a product is at most 2^15 x 2^7 and a pass has at most 32 taps, so 28 bits and a sign suffice.
 
 Lanes
 -----

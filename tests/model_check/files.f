@@ -1,0 +1,2 @@
+model/rte_model_pkg.sv
+tests/model_check/model_check_tb.sv
