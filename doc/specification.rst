@@ -154,7 +154,7 @@ A 4x4 region is one dequantized beat. The inverse lane knows the region to expec
    * - 16 to 19
      - four reconstructed beats, the last taken at the edge that ends cycle 19
 
-The interface bounds the latency at 20 edges. This budget reaches 19 or 20, depending on whether the output register of ``rte_recon_out`` is loaded in the scaling cycle.
+The interface bounds the latency at 20 edges, and this pipeline reaches exactly 20 at the ports: one edge into the ``rte_dq_in`` register, 15 from the lane's input to its result, and the output register of ``rte_recon_out``. It holds only if the inverse lane has taken the region's command no later than the edge that takes the dequantized beat, so the inverse order queue offers each region to the lane as soon as it is queued.
 
 Coefficient table
 -----------------
@@ -194,7 +194,7 @@ Each bank serves one access a cycle, chosen in this order: forward read, distort
 Transpose buffers
 ~~~~~~~~~~~~~~~~~
 
-A word holds four samples of one intermediate vector. The first pass writes vector v, samples 4q to 4q+3, at word ``v*(n2/4) + q``, where n2 is the size of the second pass. For a 32x32 region the words of vectors 0 to 15 go to the first buffer and those of vectors 16 to 31 to the second. The lane never reads a word in the cycle in which it writes it.
+A word holds four samples of one intermediate vector. The first pass writes vector v, samples 4q to 4q+3, at word ``v*(n1/4) + q``, where n1 is the size of the first pass (the length of the vector). For a 32x32 region the words of vectors 0 to 15 go to the first buffer and those of vectors 16 to 31 to the second. The lane never reads a word in the cycle in which it writes it.
 
 Scheduling and the scoreboard
 -----------------------------
