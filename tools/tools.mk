@@ -1,0 +1,43 @@
+# synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+
+# place and route, one Tcl script a stage
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+
+# equivalence of a netlist ($(2), in folder $(1)) with the RTL ($(3)), from a job
+# file. scan_out is taken off both sides and scan_en held at 0. The block has two
+# clocks, so glitches on clocks and resets are not looked for. An x that the RTL
+# leaves open (a read past the end of an array) may take any value, but only
+# where the reference lists one.
+EQUIV := eqcheck --config job.yaml
+define EQUIV_JOB
+	cp -r $(BUILD)/synth/hints $(1)/in/hints
+	gatesyn ref --top $(DESIGN) --threads $(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	  --findings $(1)/in/reference.v.findings -o $(1)/in/reference.v $(3) > $(LOGS)/reference.log 2>&1
+	@golden_x=free; \
+	if grep -Eq '^(x|undriven|full_case|parallel_case) ' $(1)/in/reference.v.findings; then \
+	  golden_x=dont_care; echo "equivalence: the RTL leaves values open, golden_x is dont_care"; fi; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['$(2)', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(strip $(SLOW_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$golden_x"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/hints']"; \
+	  echo "report_json: report.json"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 900"; } > $(1)/job.yaml
+endef
+
+# pictures and checks on DEF
+OPENROAD = openroad -threads $(THREADS) -no_splash -exit
+OPENROAD_VIEW = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
+
+export FLOW_HOOKS := tools/hooks
