@@ -1,0 +1,72 @@
+source flow/common.tcl
+
+open_stage floorplan floorplan.odb
+run_hook macros
+
+set core [[ord::get_db_block] getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+
+# residual banks, in one row along the south-west edge, mirrored in pairs
+# so that each pair's pin edges face the channel between them
+set banks [macros_of $bank_master]
+if {[llength $banks] != 4} {
+  fail "expected four $bank_master instances, found [llength $banks]"
+}
+set bank_width [microns [[[lindex $banks 0] getMaster] getWidth]]
+set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
+set x [expr {$core_left + $edge_gap}]
+foreach bank $banks orientation {MY R0 MY R0} spacing [list $bank_channel [expr {2 * $macro_halo}] $bank_channel 0] {
+  place_macro -macro_name [$bank getName] -location [list $x $core_bottom] -orientation $orientation
+  set x [expr {$x + $bank_width + $spacing}]
+}
+set south_band_top [expr {$core_bottom + $bank_height + $macro_halo}]
+
+# transpose buffers, each lane's pair at its outer end of the north band,
+# with the pin edge towards the lane's logic and never turned by 90 degrees
+set forward {}
+set inverse {}
+set transposes [macros_of $transpose_master]
+foreach transpose $transposes {
+  switch -glob -- [$transpose getName] {
+    u_fwd_lane.* { lappend forward $transpose }
+    u_inv_lane.* { lappend inverse $transpose }
+  }
+}
+if {![llength $forward] && ![llength $inverse]} {
+  set forward [lrange $transposes 0 1]
+  set inverse [lrange $transposes 2 3]
+}
+if {[llength $forward] != 2 || [llength $inverse] != 2} {
+  fail "expected two $transpose_master instances in each lane, found [llength $forward] and [llength $inverse]"
+}
+set transpose_width [microns [[[lindex $transposes 0] getMaster] getWidth]]
+set transpose_height [microns [[[lindex $transposes 0] getMaster] getHeight]]
+set y [expr {($south_band_top + $macro_halo + $core_top - $transpose_height) / 2}]
+set step [expr {$transpose_width + $transpose_channel}]
+
+set x [expr {$core_left + $edge_gap}]
+foreach transpose $forward {
+  place_macro -macro_name [$transpose getName] -location [list $x $y] -orientation MY
+  set x [expr {$x + $step}]
+}
+set x [expr {$core_right - $edge_gap - $transpose_width}]
+foreach transpose [lreverse $inverse] {
+  place_macro -macro_name [$transpose getName] -location [list $x $y] -orientation R0
+  set x [expr {$x - $step}]
+}
+
+# fixed from here on, with rows kept clear around every macro
+set report [open [stage_file reports macros.rpt] w]
+foreach inst [concat $banks $forward $inverse] {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts $report [format "%-40s %-4s %9.3f %9.3f %9.3f %9.3f" [$inst getName] [$inst getOrient] \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+close $report
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -endcap_master $tap_master
+
+write_db [stage_file floorplan macros.odb]

@@ -1,0 +1,79 @@
+set design bullhead_rte
+set build_dir $::env(FLOW_BUILD)
+set platform_dir $::env(PLATFORM_DIR)
+set threads $::env(THREADS)
+
+# views, slow corner
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram_256x64.lef \
+  $platform_dir/lef/fakeregfile_128x64.lef]
+set slow_libs {}
+foreach vt {L R} {
+  foreach file {AO_*VT_SS_nldm_211120.lib.gz INVBUF_*VT_SS_nldm_220122.lib.gz OA_*VT_SS_nldm_211120.lib.gz
+                SEQ_*VT_SS_nldm_220123.lib SIMPLE_*VT_SS_nldm_211120.lib.gz} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list * $vt] $file]
+  }
+}
+lappend slow_libs $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+
+# synthesis
+set rtl_dir [expr {[info exists ::env(FLOW_RTL)] ? $::env(FLOW_RTL) : "rtl"}]
+set rtl_files [concat $rtl_dir/rte_pkg.sv [lsearch -all -inline -not [lsort [glob $rtl_dir/*.sv]] $rtl_dir/rte_pkg.sv]]
+set sdc_procs_dir /opt/signoff
+set clock_gate_cell ICGx2_ASAP7_75t_R
+set crowded_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+set no_scan_twin {DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set synth_dont_use [concat $crowded_cells $no_scan_twin SDF*]
+set dont_use_cells [concat $crowded_cells $no_scan_twin ICG*]
+set constraints_dir [expr {[info exists ::env(FLOW_CONSTRAINTS)] ? $::env(FLOW_CONSTRAINTS) : "constraints"}]
+
+# floorplan
+set core_utilization 0.54
+set aspect_ratio 1.6
+set core_margin 1.08
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# macros
+set bank_master fakeram_256x64
+set transpose_master fakeregfile_128x64
+set macro_halo 2.0
+
+# a row piece beside a macro shorter than 14 um gets no tap, so every gap
+# between a macro and the core edge or a neighbour where rows run is wider
+set edge_gap 15.0
+set bank_channel 15.0
+set transpose_channel 15.0
+
+# pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# taps and power grid
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set rail_width 0.018
+set strap_width_m5 0.12
+set strap_pitch_m5 5.4
+set strap_width_mesh 1.6
+set strap_pitch_mesh 12.0
+set macro_strap_pitch 2.16
+set supply_pin_layers {M8 M9}
+
+# scan
+set scan_chains 16
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set max_fanout 24
