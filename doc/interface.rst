@@ -3,7 +3,7 @@ Bullhead-RTE interface
 
 Bullhead-RTE (level ``bullhead_rte``) exchanges data with prediction and the quantizer over six valid/ready streams and is controlled over AXI4-Lite. This page gives everything that can be seen at the ports and in the registers. The internal structure is described in the specification.
 
-All streams follow the usual rule: a beat is transferred at a rising edge of ``clk`` where ``PREFIX_valid`` and ``PREFIX_ready`` are both high. A source keeps ``valid`` and the data stable until the beat is taken. Every ``ready`` output of the block is driven from a register, and no ``ready`` output depends on the ``valid`` input of the same stream. Every ``valid`` output of the block is driven from a register.
+All streams follow the usual rule: a beat is transferred at a rising edge of ``clk`` where ``PREFIX_valid`` and ``PREFIX_ready`` are both high. A source keeps ``valid`` and the data stable until the beat is taken. Every ``ready`` output of the block is driven from a register, so no ``ready`` output depends combinationally on any input. Every ``valid`` output of the block is driven from a register.
 
 Ports
 -----
@@ -243,7 +243,7 @@ Rules for prediction:
 - The beats of one CU come in order, but beats of different CUs may be interleaved in any way. The residual of a later ISP region is normally sent only after prediction has received the reconstruction of the region before it. The block does not require this.
 - Every CU, supported or not, ends with one beat that has ``res_last`` high. For an unsupported CU, prediction may send a single closing beat with ``res_last`` high in place of its residual. The data of that beat is ignored.
 
-A residual beat whose tag has no CU in the block is dropped and sets ``ERROR.RESIDUAL``. So does a beat of a supported CU whose ``res_region`` differs from the region that the block expects, or whose ``res_last`` does not match the end of the CU. The block stores the data of such a mismatching beat at the position that its own count gives.
+A residual beat whose tag has no CU in the block is dropped and sets ``ERROR.RESIDUAL``. A beat of a supported CU whose ``res_region`` differs from the region that the block expects, or whose ``res_last`` does not match the end of the CU, also sets ``ERROR.RESIDUAL``, and its data is stored at the position that the block's own count gives.
 
 Coefficient stream
 ------------------
@@ -253,7 +253,7 @@ The block sends the coefficients of each region as w*h/16 beats of sixteen coeff
 Dequantized stream
 ------------------
 
-The quantizer returns every region that the block sent, as a whole, in the same order of regions and with the same beat count and coefficient order. ``dq_tag`` and ``dq_region`` name the region on every beat, ``dq_last`` is high on its last beat, and ``dq_rate`` on that beat is the region's rate estimate R, unsigned. ``dq_rate`` is ignored on other beats. A beat whose tag or region differs from the region that the block expects sets ``ERROR.DQ``; the block processes it as a beat of the expected region.
+The quantizer returns every region that the block sent, as a whole, in the same order of regions, and may start returning a region before it has taken all of its coefficients. It sends no dequantized beat that the block does not expect (a beat with no region sent and not yet returned is outside this interface). Each region returns with the same beat count and coefficient order. ``dq_tag`` and ``dq_region`` name the region on every beat, ``dq_last`` is high on its last beat, and ``dq_rate`` on that beat is the region's rate estimate R, unsigned. ``dq_rate`` is ignored on other beats. A beat whose tag or region differs from the region that the block expects sets ``ERROR.DQ``; the block processes it as a beat of the expected region.
 
 The quantizer may hold ``coef_ready`` low for any time, and may make ``coef_ready`` depend on its own dequantized output being taken. The block keeps taking dequantized beats while ``coef_ready`` is low, and keeps sending coefficients while it is not taking dequantized beats.
 
@@ -294,7 +294,7 @@ CU tags and slots
 
 The block holds up to four CUs, one in each slot, and the tag is the slot number. A tag is free after reset. It is busy from the acceptance of a descriptor with that tag until both the CU's last cost record (the one with the last bit) and its residual beat with ``res_last`` have been accepted. Prediction offers a descriptor only with a free tag. A descriptor whose tag is busy is accepted and dropped, and sets ``ERROR.TAG``.
 
-``desc_ready`` is high while the block is out of reset, ``CONTROL.ENABLE`` is 1 and the descriptor register is empty. It does not depend on the offered tag.
+``desc_ready`` is high while the block is out of reset, ``CONTROL.ENABLE`` is 1 and the descriptor register is empty. It does not depend on the offered tag. The block takes at most one descriptor every two cycles. A descriptor whose tag is busy is only dropped with ``ERROR.TAG``, even if it is also unsupported.
 
 Unsupported descriptors
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,11 +322,11 @@ Resets
      - after it
    * - ``rst_n`` low
      - 16 ``clk`` cycles
-     - ``desc_ready``, ``res_ready`` and ``dq_ready`` are low, and ``coef_valid``, ``rec_valid`` and ``cost_valid`` are low from the second edge on. Beats in flight are lost. The AXI4-Lite slave keeps working. ``STATUS.CORE_RESET`` reads 1, ``ERROR`` and the counts read 0.
+     - From the second edge at which ``rst_n`` is sampled low, ``desc_ready``, ``res_ready``, ``dq_ready``, ``coef_valid``, ``rec_valid`` and ``cost_valid`` are low. A beat taken at the first such edge is lost with the beats in flight. The AXI4-Lite slave keeps working. ``STATUS.CORE_RESET`` reads 1, ``ERROR`` and the counts read 0.
      - every tag is free; the first descriptor may be offered in the first cycle after ``rst_n`` is high and is taken as soon as ``desc_ready`` rises
    * - ``s_axi_aresetn`` low
      - 4 ``axi_clk`` cycles, with ``axi_phase`` toggling
-     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low, and ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the second ``axi_clk`` edge on. A transfer in progress is lost. The core keeps working with ``CONTROL`` at its reset value.
+     - From the first ``axi_clk`` edge at which ``s_axi_aresetn`` is sampled low, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A transfer in progress is lost. The core keeps working with ``CONTROL`` at its reset value.
      - ``CONTROL.ENABLE`` is 1; an access may be offered in the first ``axi_clk`` cycle after the reset
 
 No port accepts a transfer while the logic behind it is in reset. A source that keeps a beat offered through a reset gets it taken once the ready rises.
@@ -339,7 +339,7 @@ AXI4-Lite clock
 Registers
 ---------
 
-The slave has 32-bit registers at word addresses. It accepts a write when the address and the data are both offered, in the same ``axi_clk`` cycle, and answers on the B channel in the next cycle. It accepts a read when no read response is waiting, and answers on the R channel in the next cycle. Reads and writes proceed independently.
+The slave has 32-bit registers at word addresses. It accepts a write (``s_axi_awready`` and ``s_axi_wready`` together) at most two ``axi_clk`` edges after the address and the data are both offered and no write response is waiting, and answers on the B channel in the next cycle. It accepts a read at most two edges after it is offered and no read response is waiting, and answers on the R channel in the next cycle. Reads and writes proceed independently.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +387,7 @@ The slave has 32-bit registers at word addresses. It accepts a write when the ad
 
 The address is taken from bits 7:2, and bits 1:0 are ignored. A write takes effect only in the bytes whose strobe is high. An access to any other address gets the response SLVERR (2) and has no effect, and a read of it returns 0. All other accesses get OKAY (0). Writes to read-only registers have no effect.
 
-``ID`` and ``CONTROL`` are in the AXI4-Lite domain. ``STATUS``, ``ERROR`` and the counts are kept in the core domain, reset by ``rst_n``, and read as they were at the ``clk`` edge before the ``axi_clk`` edge that accepts the read.
+``ID`` and ``CONTROL`` are in the AXI4-Lite domain. ``STATUS``, ``ERROR`` and the counts are kept in the core domain and reset by ``rst_n``. A read accepted at ``axi_clk`` edge E returns them as they stood after ``clk`` edge E-2, so it shows every event up to that edge. An event at a port sets its ``ERROR`` bit or count within 64 ``clk`` cycles. Bits that the table does not name read 0.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -399,10 +399,10 @@ Requests that meet
      - outcome
    * - a read and a write of the same register accepted at the same ``axi_clk`` edge
      - the read returns the value before the write
-   * - an ``ERROR`` bit is set by the core at the same ``clk`` edge as a write clears it
+   * - an ``ERROR`` bit is set by the core at the ``clk`` edge where a write clears it (the edge after the ``axi_clk`` edge that accepts the write)
      - the bit stays set
    * - a count increments while it is read
-     - the read returns the value at the ``clk`` edge before the accepting edge
+     - the read returns the value after ``clk`` edge E-2, as stated above
    * - ``CONTROL.ENABLE`` is cleared while a descriptor is offered
      - a descriptor already in the descriptor register is processed; ``desc_ready`` is low from the second ``clk`` edge after the write
    * - a residual beat and a forward read or a distortion read on one bank in one cycle
