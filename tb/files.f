@@ -1,0 +1,8 @@
+rtl/rte_pkg.sv
+-y rtl
+-y rtl/macros
++libext+.sv
+model/rte_model_pkg.sv
+tb/rte_tb_pkg.sv
+tb/rte_tb_quantizer.sv
+tb/bullhead_rte_tb.sv
