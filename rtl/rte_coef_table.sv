@@ -26,7 +26,8 @@ module rte_coef_table
 );
 
   localparam int PORTS = 2;
-  localparam int SHAPES = 15;
+  localparam int CODES = 32;
+  localparam int QUARTERS = 4;
 
   // dct-ii magnitudes by angle index m (angle m*pi/64); entry 0 is the dc value
   localparam logic [6:0] DCT2_VVC [32] = '{
@@ -64,11 +65,23 @@ module rte_coef_table
     7'd42, 7'd43, 7'd43, 7'd44, 7'd44, 7'd45, 7'd45, 7'd45
   };
 
-  // A column keeps the position of its next entry along its row (forward) or
-  // column (inverse) of T and moves it by a fixed step each tap, in place of a
+  // A column keeps the position of an entry along its row (forward) or column
+  // (inverse) of T and moves it by a fixed step each tap, in place of a
   // multiplier, so a port must see its taps in order from 0. The position is the
   // angle k*(2n+1) on a circle of 128 steps for dct-ii and (2k+1)(n+1) modulo
-  // 2N + 1 for dst-vii. A shape is one size, half and type.
+  // 2N + 1 for dst-vii. A shape is one size, half and type, numbered 0 to 14.
+  // A request names it by the code {type, log2 N - 2, half}, whose 32 values all
+  // have an entry, so that no constant list is read past its end. Type 3 reads
+  // as dct-viii, and the half of a pass shorter than 32 points is ignored.
+  function automatic int shape_of(input int code);
+    int kind;
+    int size;
+
+    kind = (code / 8 > 2) ? 2 : code / 8;
+    size = (code / 2) % 4;
+    return 5 * kind + ((size == 3) ? 3 + code % 2 : size);
+  endfunction
+
   function automatic int shape_size(input int shape);
     return (shape % 5 == 4) ? 3 : shape % 5;
   endfunction
@@ -145,6 +158,21 @@ module rte_coef_table
     return {position == 7'd0, (position[0] != parity[1]) ^ parity[0], 5'(index - 7'd1)};
   endfunction
 
+  // coefficient of an entry {zero, negative, index} as sign and magnitude
+  function automatic logic [COEF_BITS-1:0] list_value(input int standard, input int kind, input int size,
+                                                       input logic [6:0] entry);
+    logic [6:0] magnitude;
+
+    if (kind == int'(TR_DCT2)) begin
+      magnitude = (standard == int'(STD_AVS3)) ? DCT2_AVS3[entry[4:0]] : DCT2_VVC[entry[4:0]];
+    end else if (standard == int'(STD_AVS3)) begin
+      magnitude = DST7_AVS3[(4 << size) - 4 + int'(entry[4:0]) % (4 << size)];
+    end else begin
+      magnitude = DST7_VVC[(4 << size) - 4 + int'(entry[4:0]) % (4 << size)];
+    end
+    return entry[6] ? '0 : {entry[5], magnitude};
+  endfunction
+
   function automatic logic [6:0] advance(input logic [6:0] position, input logic [6:0] step, input logic [1:0] kind, input logic [1:0] size);
     logic [7:0] sum;
     logic [7:0] period;
@@ -188,94 +216,124 @@ module rte_coef_table
   assign port_tap[1] = inverse_tap;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
-    logic [3:0]   type_shape;
-    logic [3:0]   shape;
-    logic [3:0]   last_shape;
-    logic [1:0]   last_type;
-    logic [1:0]   last_size;
-    logic         last_tap_odd;
+    logic [4:0]   code;
+    logic [4:0]   last_code [QUARTERS];
+    logic [3:0]   last_standard;
+    logic [3:0]   last_tap_odd;
+    logic [4:0]   tap_mask;
     logic         restart;
+    logic         round_end;
+    logic [3:0]   first_certain;
+    logic [3:0]   first_possible;
     logic [127:0] coefficients;
 
-    always_comb begin
-      case (port_type[port])
-        TR_DCT2: type_shape = 4'd0;
-        TR_DST7: type_shape = 4'd5;
-        default: type_shape = 4'd10;
-      endcase
+    assign code = {port_type[port], port_size[port], port_first_half[port]};
+    assign restart = (port_tap[port] == 5'd0);
+    assign tap_mask = {port_size[port] == 2'd3, port_size[port] >= 2'd2, port_size[port] != 2'd0, 2'b11};
+    assign round_end = (port_tap[port] == tap_mask);
+
+    // The output takes the first tap's constant in place of the value of the
+    // fold. That select is known a cycle early from the order of the taps: a
+    // first tap follows a round's last tap or an idle cycle, and after a first
+    // tap comes tap 0 again or tap 1, which bit 0 tells apart. One copy for
+    // each quarter of the columns keeps the select off the broadcast of the tap.
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        first_certain <= '1;
+        first_possible <= '0;
+      end else begin
+        first_certain <= {QUARTERS{!port_valid[port] || round_end}};
+        first_possible <= {QUARTERS{port_valid[port] && restart}};
+      end
     end
 
-    assign shape = type_shape + ((port_size[port] == 2'd3) ? 4'(3 + port_first_half[port]) : 4'(port_size[port]));
-    assign restart = (port_tap[port] == 5'd0);
-
+    // the shape of the last request, one copy for each quarter of the columns
     always_ff @(posedge gated_clk) begin
       if (port_valid[port]) begin
-        last_shape <= shape;
-        last_type <= port_type[port];
-        last_size <= port_size[port];
-        last_tap_odd <= port_tap[port][0];
+        last_code <= '{QUARTERS{code}};
+        last_standard <= {QUARTERS{port_standard[port]}};
+        last_tap_odd <= {QUARTERS{port_tap[port][0]}};
       end
     end
 
     for (genvar column = 0; column < MAC_COLUMNS; column++) begin : g_column
-      logic [6:0]           first_fold [16];
-      logic [6:0]           second_position [16];
-      logic [6:0]           second_fold [16];
-      logic [6:0]           step [16];
-      logic [1:0]           following_parity [16];
+      logic [COEF_BITS-1:0] first_value [2][CODES];
+      logic [6:0]           second_fold [CODES];
+      logic [6:0]           third_position [CODES];
+      logic [6:0]           step [CODES];
+      logic [7:0]           step_back [CODES];
+      logic [1:0]           following_parity [CODES];
+      logic [4:0]           shape_code;
+      logic [1:0]           last_type;
+      logic [1:0]           last_size;
+      logic [7:0]           ahead;
+      logic [7:0]           ahead_back;
       logic [6:0]           position;
       logic [6:0]           folded;
-      logic [6:0]           following;
-      logic [6:0]           entry;
+      logic                 first;
       logic [6:0]           magnitude;
       logic [COEF_BITS-1:0] coefficient;
 
-      // the first two taps of every shape are constants; code 15 is no shape and
-      // reads as 14, so that a register at its power-up value indexes no hole
-      for (genvar index = 0; index < 16; index++) begin : g_shape
-        localparam int          SHAPE = (index < SHAPES) ? index : SHAPES - 1;
+      // the first taps of every shape are constants
+      for (genvar index = 0; index < CODES; index++) begin : g_code
+        localparam int          SHAPE = shape_of(index);
         localparam logic [13:0] WALK = walk(port, SHAPE, column);
         localparam logic [1:0]  KIND = 2'(SHAPE / 5);
         localparam logic [1:0]  SIZE = 2'(shape_size(SHAPE));
+        localparam logic [6:0]  FIRST = fold(WALK[13:7], KIND, SIZE, parities(port, SHAPE, column, 1'b0));
+        localparam logic [6:0]  SECOND = advance(WALK[13:7], WALK[6:0], KIND, SIZE);
+        localparam int          PERIOD = (KIND == TR_DCT2) ? 128 : (8 << SIZE) + 1;
 
-        assign first_fold[index] = fold(WALK[13:7], KIND, SIZE, parities(port, SHAPE, column, 1'b0));
-        assign second_position[index] = advance(WALK[13:7], WALK[6:0], KIND, SIZE);
-        assign second_fold[index] = fold(advance(WALK[13:7], WALK[6:0], KIND, SIZE), KIND, SIZE, parities(port, SHAPE, column, 1'b1));
+        assign first_value[STD_VVC][index] = list_value(int'(STD_VVC), int'(KIND), int'(SIZE), FIRST);
+        assign first_value[STD_AVS3][index] = list_value(int'(STD_AVS3), int'(KIND), int'(SIZE), FIRST);
+        assign second_fold[index] = fold(SECOND, KIND, SIZE, parities(port, SHAPE, column, 1'b1));
+        assign third_position[index] = advance(SECOND, WALK[6:0], KIND, SIZE);
         assign step[index] = WALK[6:0];
-        assign following_parity[index] = last_tap_odd ? parities(port, SHAPE, column, 1'b1) : parities(port, SHAPE, column, 1'b0);
+        assign step_back[index] = 8'(int'(WALK[6:0]) - PERIOD);
+        assign following_parity[index] = last_tap_odd[column / 4] ? parities(port, SHAPE, column, 1'b1) :
+                                                                    parities(port, SHAPE, column, 1'b0);
       end
 
-      // position and fold of the tap after the current request
-      assign following = advance(position, step[last_shape], last_type, last_size);
+      assign shape_code = last_code[column / 4];
+      assign last_type = shape_code[4:3];
+      assign last_size = shape_code[2:1];
 
+      // the step taken with and without the wrap at the period, side by side
+      assign ahead = {1'b0, position} + {1'b0, step[shape_code]};
+      assign ahead_back = {1'b0, position} + step_back[shape_code];
+
+      // the position runs a tap ahead of the fold, so that the step and the
+      // fold each have a cycle of their own
       always_ff @(posedge gated_clk) begin
         if (port_valid[port]) begin
-          position <= restart ? second_position[shape] : following;
-          folded <= restart ? second_fold[shape] : fold(following, last_type, last_size, following_parity[last_shape]);
+          position <= restart ? third_position[code] : ahead_back[7] ? ahead[6:0] : ahead_back[6:0];
+          folded <= restart ? second_fold[code] : fold(position, last_type, last_size, following_parity[shape_code]);
         end
       end
 
-      // magnitude lists
-      assign entry = restart ? first_fold[shape] : folded;
-
+      // the first tap reads the request's shape, every later tap the shape
+      // registered with the tap before it
       always_comb begin
-        if (port_type[port] == TR_DCT2) begin
-          magnitude = (port_standard[port] == STD_AVS3) ? DCT2_AVS3[entry[4:0]] : DCT2_VVC[entry[4:0]];
+        if (last_type == TR_DCT2) begin
+          magnitude = (last_standard[column / 4] == STD_AVS3) ? DCT2_AVS3[folded[4:0]] : DCT2_VVC[folded[4:0]];
         end else begin
-          case ({port_standard[port], port_size[port]})
-            3'b000: magnitude = DST7_VVC[6'(entry[1:0])];
-            3'b001: magnitude = DST7_VVC[4 + entry[2:0]];
-            3'b010: magnitude = DST7_VVC[12 + entry[3:0]];
-            3'b011: magnitude = DST7_VVC[28 + entry[4:0]];
-            3'b100: magnitude = DST7_AVS3[6'(entry[1:0])];
-            3'b101: magnitude = DST7_AVS3[4 + entry[2:0]];
-            3'b110: magnitude = DST7_AVS3[12 + entry[3:0]];
-            default: magnitude = DST7_AVS3[28 + entry[4:0]];
+          case ({last_standard[column / 4], last_size})
+            3'b000: magnitude = DST7_VVC[6'(folded[1:0])];
+            3'b001: magnitude = DST7_VVC[4 + folded[2:0]];
+            3'b010: magnitude = DST7_VVC[12 + folded[3:0]];
+            3'b011: magnitude = DST7_VVC[28 + folded[4:0]];
+            3'b100: magnitude = DST7_AVS3[6'(folded[1:0])];
+            3'b101: magnitude = DST7_AVS3[4 + folded[2:0]];
+            3'b110: magnitude = DST7_AVS3[12 + folded[3:0]];
+            default: magnitude = DST7_AVS3[28 + folded[4:0]];
           endcase
         end
       end
 
-      assign coefficient = entry[6] ? '0 : entry[5] ? -{1'b0, magnitude} : {1'b0, magnitude};
+      // sign and magnitude, which the column's booth recoding takes without a
+      // negation
+      assign first = first_certain[column / 4] || (first_possible[column / 4] && !port_tap[port][0]);
+      assign coefficient = first ? first_value[port_standard[port]][code] : folded[6] ? '0 : {folded[5], magnitude};
 
       always_ff @(posedge gated_clk) begin
         if (port_valid[port]) begin
@@ -284,11 +342,19 @@ module rte_coef_table
       end
     end
 
-    // a tap other than 0 follows its predecessor with the same shape
+    // a tap other than 0 follows its predecessor with the same shape and
+    // standard, and no tap passes the last of its size
     tap_order: assert property (@(posedge clk) disable iff (!rst_n)
       port_valid[port] && !restart |-> $past(port_valid[port]) && (port_tap[port] == $past(port_tap[port]) + 5'd1) &&
                                        (port_type[port] == $past(port_type[port])) && (port_size[port] == $past(port_size[port])) &&
-                                       (port_first_half[port] == $past(port_first_half[port])));
+                                       (port_first_half[port] == $past(port_first_half[port])) &&
+                                       (port_standard[port] == $past(port_standard[port])));
+
+    tap_range: assert property (@(posedge clk) disable iff (!rst_n)
+      port_valid[port] |-> (port_tap[port] <= tap_mask));
+
+    first_known: assert property (@(posedge clk) disable iff (!rst_n)
+      port_valid[port] |-> ((first_certain[0] || (first_possible[0] && !port_tap[port][0])) == restart));
   end
 
   assign forward_coefficients = g_port[0].coefficients;

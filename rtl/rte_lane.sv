@@ -59,13 +59,13 @@ module rte_lane
   logic                        issue_buffer;
   logic [1:0]                  issue_offset;
   logic                        sample_valid;
-  logic [1:0]                  sample_size;
   logic                        product_valid;
-  logic                        product_first;
-  logic [3:0]                  product_shift;
-  logic [ACCUMULATOR_BITS-1:0] rounding_offset;
+  logic [3:0]                  product_first;
+  logic [3:0]                  product_shift [4];
+  logic [ACCUMULATOR_BITS-1:0] rounding_offset [4];
   logic                        scale_load;
-  logic [3:0]                  scale_shift;
+  logic [3:0]                  scale_shift [4];
+  logic [ACCUMULATOR_BITS-2:SAMPLE_BITS-1] scale_mask [4];
   logic [1:0]                  read_enable;
   logic [6:0]                  read_address;
   logic [1:0]                  write_enable;
@@ -73,7 +73,7 @@ module rte_lane
   logic [1:0]                  write_word;
   logic [63:0]                 write_data;
   logic [63:0]                 transpose_data [2];
-  logic [SAMPLE_BITS-1:0]      group_sample [4];
+  logic [SAMPLE_BITS-1:0]      quarter_sample [4];
   logic [127:0]                coefficient_middle;
   logic [ACCUMULATOR_BITS-1:0] accumulator_sum [MAC_COLUMNS];
   logic [ACCUMULATOR_BITS-1:0] accumulator_carry [MAC_COLUMNS];
@@ -88,8 +88,9 @@ module rte_lane
   );
 
   rte_lane_sequencer #(
-    .INVERSE        (INVERSE),
-    .OUTPUT_CREDITS (OUTPUT_CREDITS)
+    .INVERSE          (INVERSE),
+    .OUTPUT_CREDITS   (OUTPUT_CREDITS),
+    .ACCUMULATOR_BITS (ACCUMULATOR_BITS)
   ) u_sequencer (
     .clk                      (gated_clk),
     .rst_n                    (rst_n),
@@ -121,12 +122,12 @@ module rte_lane
     .issue_buffer             (issue_buffer),
     .issue_offset             (issue_offset),
     .sample_valid             (sample_valid),
-    .sample_size              (sample_size),
     .product_valid            (product_valid),
     .product_first            (product_first),
     .product_shift            (product_shift),
     .scale_load               (scale_load),
     .scale_shift              (scale_shift),
+    .scale_mask               (scale_mask),
     .read_enable              (read_enable),
     .read_address             (read_address),
     .write_enable             (write_enable),
@@ -154,7 +155,7 @@ module rte_lane
     .issue_offset             (issue_offset),
     .transpose_data           (transpose_data),
     .scaled                   (scaled),
-    .group_sample             (group_sample)
+    .quarter_sample           (quarter_sample)
   );
 
   // coefficient broadcast, second register at the middle of the lane
@@ -164,29 +165,21 @@ module rte_lane
     end
   end
 
-  assign rounding_offset = ACCUMULATOR_BITS'(1) << (product_shift - 4'd1);
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+    assign rounding_offset[quarter] = ACCUMULATOR_BITS'(1) << (product_shift[quarter] - 4'd1);
+  end
 
-  // column c of an N-point pass belongs to group c/N
+  // every column of a quarter takes the sample of that quarter's group
   for (genvar column = 0; column < MAC_COLUMNS; column++) begin : g_column
-    logic [SAMPLE_BITS-1:0] sample;
-
-    always_comb begin
-      case (sample_size)
-        2'd0: sample = group_sample[column / 4];
-        2'd1: sample = group_sample[column / 8];
-        default: sample = group_sample[0];
-      endcase
-    end
-
     rte_mac_column #(
       .ACCUMULATOR_BITS (ACCUMULATOR_BITS)
     ) u_mac_column (
       .clk               (gated_clk),
       .multiply_enable   (sample_valid),
       .accumulate_enable (product_valid),
-      .first_tap         (product_first),
-      .rounding_offset   (rounding_offset),
-      .sample            (sample),
+      .first_tap         (product_first[column / 4]),
+      .rounding_offset   (rounding_offset[column / 4]),
+      .sample            (quarter_sample[column / 4]),
       .coefficient       (coefficient_middle[COEF_BITS*column +: COEF_BITS]),
       .accumulator_sum   (accumulator_sum[column]),
       .accumulator_carry (accumulator_carry[column])
@@ -199,6 +192,7 @@ module rte_lane
     .clk               (gated_clk),
     .scale_load        (scale_load),
     .scale_shift       (scale_shift),
+    .scale_mask        (scale_mask),
     .accumulator_sum   (accumulator_sum),
     .accumulator_carry (accumulator_carry),
     .scaled            (scaled)

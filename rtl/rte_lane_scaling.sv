@@ -3,37 +3,43 @@ module rte_lane_scaling
 #(
   parameter int ACCUMULATOR_BITS = 29
 ) (
-  input  logic                        clk,
-  input  logic                        scale_load,
-  input  logic [3:0]                  scale_shift,
-  input  logic [ACCUMULATOR_BITS-1:0] accumulator_sum [MAC_COLUMNS],
-  input  logic [ACCUMULATOR_BITS-1:0] accumulator_carry [MAC_COLUMNS],
-  output logic [255:0]                scaled
+  input  logic                                    clk,
+  input  logic                                    scale_load,
+  input  logic [3:0]                              scale_shift [4],
+  input  logic [ACCUMULATOR_BITS-2:SAMPLE_BITS-1] scale_mask [4],
+  input  logic [ACCUMULATOR_BITS-1:0]             accumulator_sum [MAC_COLUMNS],
+  input  logic [ACCUMULATOR_BITS-1:0]             accumulator_carry [MAC_COLUMNS],
+  output logic [255:0]                            scaled
 );
 
   localparam int W = ACCUMULATOR_BITS;
 
-  logic [W-1:0] high_bits;
-
-  // bits that must all equal the sign for the result to fit 16 bits
-  assign high_bits = {W{1'b1}} << (5'(scale_shift) + 5'd15);
-
+  // Saturation follows the register, so that its select, which reaches 15 bits
+  // of a column, is off the path of the add. A sum that fits has every masked
+  // bit equal to its sign, and its result then has the sign as top bit, so the
+  // register keeps the sign, the 15 bits below it and whether the sum lies
+  // above or below the range.
   for (genvar column = 0; column < MAC_COLUMNS; column++) begin : g_column
-    logic [W-1:0]           total;
-    logic [W-1:0]           window;
-    logic                   overflow;
-    logic [SAMPLE_BITS-1:0] clipped;
+    logic [W-1:0]             total;
+    logic [W-1:0]             window;
+    logic                     sign;
+    logic [SAMPLE_BITS-2:0]   low_bits;
+    logic                     above;
+    logic                     below;
 
     assign total = accumulator_sum[column] + accumulator_carry[column];
-    assign window = total >> scale_shift;
-    assign overflow = |((total ^ {W{total[W-1]}}) & high_bits);
-    assign clipped = !overflow ? window[SAMPLE_BITS-1:0] : total[W-1] ? 16'h8000 : 16'h7fff;
+    assign window = total >> scale_shift[column / 4];
 
     always_ff @(posedge clk) begin
       if (scale_load) begin
-        scaled[16*column +: 16] <= clipped;
+        sign <= total[W-1];
+        low_bits <= window[SAMPLE_BITS-2:0];
+        above <= !total[W-1] && |(total[W-2:SAMPLE_BITS-1] & scale_mask[column / 4]);
+        below <= total[W-1] && |(~total[W-2:SAMPLE_BITS-1] & scale_mask[column / 4]);
       end
     end
+
+    assign scaled[16*column +: 16] = {sign, (low_bits | {(SAMPLE_BITS - 1){above}}) & ~{(SAMPLE_BITS - 1){below}}};
   end
 
 endmodule

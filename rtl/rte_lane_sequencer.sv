@@ -2,7 +2,8 @@ module rte_lane_sequencer
   import rte_pkg::*;
 #(
   parameter bit INVERSE = 1'b0,
-  parameter int OUTPUT_CREDITS = 4
+  parameter int OUTPUT_CREDITS = 4,
+  parameter int ACCUMULATOR_BITS = 29
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -42,14 +43,15 @@ module rte_lane_sequencer
   output logic       issue_buffer,
   output logic [1:0] issue_offset,
 
-  // multiply, accumulate and scaling stages
+  // multiply, accumulate and scaling stages, with a copy of each broadcast
+  // register for every quarter of the columns
   output logic       sample_valid,
-  output logic [1:0] sample_size,
   output logic       product_valid,
-  output logic       product_first,
-  output logic [3:0] product_shift,
+  output logic [3:0] product_first,
+  output logic [3:0] product_shift [4],
   output logic       scale_load,
-  output logic [3:0] scale_shift,
+  output logic [3:0] scale_shift [4],
+  output logic [ACCUMULATOR_BITS-2:SAMPLE_BITS-1] scale_mask [4],
 
   // transpose buffers
   output logic [1:0] read_enable,
@@ -69,6 +71,7 @@ module rte_lane_sequencer
 );
 
   localparam int CREDIT_BITS = $clog2(OUTPUT_CREDITS + 1);
+  localparam int QUARTERS = 4;
 
   // region held
   logic [1:0] region_tag;
@@ -79,18 +82,23 @@ module rte_lane_sequencer
   logic [1:0] region_second_type;
   logic [3:0] region_second_shift;
   logic [5:0] region_round_mask;
+  logic [1:0] region_gap;
   logic       region_small;
   logic       region_large;
   logic       region_parity;
 
-  // position of the next tap
+  // position of the next tap, with the size decoded as it is loaded
   logic       pass_valid;
   logic       pass_second;
   logic [1:0] pass_size;
+  logic       pass_wide;
+  logic [4:2] pass_tap_mask;
   logic [1:0] pass_type;
   logic [3:0] pass_shift;
   logic [5:0] round;
   logic [4:0] tap;
+  logic       tap_last;
+  logic       round_last;
 
   // input staging, pass-2 gap and credits
   logic [1:0]             staging_full;
@@ -110,6 +118,12 @@ module rte_lane_sequencer
   logic       accumulate_valid;
   logic       accumulate_last;
 
+  // shift of the round and the sum bits above its result, which must all
+  // equal the sign, with a copy for each quarter of the columns
+  logic [ACCUMULATOR_BITS-1:0]             high_bits;
+  logic [3:0]                              round_shift [QUARTERS];
+  logic [ACCUMULATOR_BITS-2:SAMPLE_BITS-1] round_mask [QUARTERS];
+
   // round in flight and round in the scaling register
   logic       round_second_pass;
   logic       round_small;
@@ -117,7 +131,6 @@ module rte_lane_sequencer
   logic       round_parity;
   logic [1:0] round_size;
   logic [5:0] round_index;
-  logic [3:0] round_shift;
   logic [1:0] round_tag;
   logic [1:0] round_region;
   logic       round_region_last;
@@ -131,6 +144,8 @@ module rte_lane_sequencer
   // decoded command
   logic [2:0] first_log2;
   logic [2:0] second_log2;
+  logic [1:0] first_size;
+  logic [1:0] second_size;
   logic [1:0] first_type;
   logic [1:0] second_type;
   logic [3:0] first_shift;
@@ -138,9 +153,9 @@ module rte_lane_sequencer
   logic [2:0] round_log2;
 
   // decision
-  logic [4:0] tap_mask;
-  logic       tap_last;
-  logic       round_last;
+  logic       tap_next_last;
+  logic       round_next_last;
+  logic       pass_turn;
   logic       entry;
   logic       entry_ready;
   logic       other_entry_ready;
@@ -157,6 +172,7 @@ module rte_lane_sequencer
 
   // next state
   logic                   pass_valid_next;
+  logic [1:0]             pass_size_next;
   logic                   issue_valid_next;
   logic                   write_active_next;
   logic [1:0]             staging_full_next;
@@ -167,6 +183,8 @@ module rte_lane_sequencer
   assign second_log2 = INVERSE ? command_log2_width : command_log2_height;
   assign first_type = INVERSE ? command_type_vertical : command_type_horizontal;
   assign second_type = INVERSE ? command_type_horizontal : command_type_vertical;
+  assign first_size = 2'(first_log2 - 3'd2);
+  assign second_size = 2'(second_log2 - 3'd2);
   assign round_log2 = command_log2_width + command_log2_height - 3'd4;
 
   always_comb begin
@@ -182,16 +200,15 @@ module rte_lane_sequencer
     end
   end
 
-  // position
-  assign tap_mask = {pass_size == 2'd3, pass_size >= 2'd2, pass_size != 2'd0, 2'b11};
-  assign tap_last = (tap == tap_mask);
-  assign round_last = (round == region_round_mask);
+  // the tap and round before the last, for the registered last flags
+  assign tap_next_last = (tap == {pass_tap_mask, 2'b10});
+  assign round_next_last = (round == {region_round_mask[5:1], 1'b0});
 
   // input staging; a 32-point vector holds two entries over both of its rounds
   assign input_ready = !staging_full[staging_write_pointer];
   assign staging_load[0] = input_valid && input_ready && !staging_write_pointer;
   assign staging_load[1] = input_valid && input_ready && staging_write_pointer;
-  assign entry = (pass_size == 2'd3) ? staging_read_pointer ^ tap[4] : staging_read_pointer;
+  assign entry = pass_wide ? staging_read_pointer ^ tap[4] : staging_read_pointer;
   assign entry_ready = staging_full[staging_read_pointer] || staging_load[staging_read_pointer];
   assign other_entry_ready = staging_full[!staging_read_pointer] || staging_load[!staging_read_pointer];
 
@@ -199,7 +216,7 @@ module rte_lane_sequencer
   always_comb begin
     if (pass_second) begin
       start = (credits != '0) && (gap_count == 2'd0);
-    end else if (pass_size == 2'd3) begin
+    end else if (pass_wide) begin
       start = round[0] || (entry_ready && other_entry_ready);
     end else begin
       start = entry_ready;
@@ -209,11 +226,12 @@ module rte_lane_sequencer
   assign go = pass_valid && ((tap != 5'd0) || start);
   assign command_ready = !pass_valid || (pass_second && round_last && tap_last);
   assign command_take = command_valid && command_ready;
+  assign pass_turn = go && tap_last && round_last && !pass_second;
 
   // an entry is freed at the decision of its last tap, because its last read
   // is in the next cycle and a new beat lands at the end of that cycle at the earliest
   always_comb begin
-    if (pass_size == 2'd3) begin
+    if (pass_wide) begin
       free = go && !pass_second && round[0] && (tap[3:0] == 4'd15);
     end else begin
       free = go && !pass_second && tap_last;
@@ -237,14 +255,14 @@ module rte_lane_sequencer
   // from the order in which the last first-pass round writes its words
   always_comb begin
     gap = 2'd0;
-    if (region_second_size == 2'd0) begin
-      case (region_first_size)
+    if (second_size == 2'd0) begin
+      case (first_size)
         2'd0: gap = 2'd3;
         2'd1: gap = 2'd3;
         2'd2: gap = 2'd2;
         default: gap = 2'd0;
       endcase
-    end else if (region_second_size == 2'd1 && region_first_size == 2'd0) begin
+    end else if (second_size == 2'd1 && first_size == 2'd0) begin
       gap = 2'd1;
     end
   end
@@ -270,7 +288,7 @@ module rte_lane_sequencer
   assign table_standard = region_standard;
   assign table_type = pass_type;
   assign table_log2_size = {1'b0, pass_size} + 3'd2;
-  assign table_first_half = (pass_size == 2'd3) && round[0];
+  assign table_first_half = pass_wide && round[0];
   assign table_tap = tap;
 
   // credits
@@ -299,29 +317,39 @@ module rte_lane_sequencer
       region_tag <= command_tag;
       region_index <= command_region;
       region_standard <= command_standard;
-      region_first_size <= 2'(first_log2 - 3'd2);
-      region_second_size <= 2'(second_log2 - 3'd2);
+      region_first_size <= first_size;
+      region_second_size <= second_size;
       region_second_type <= second_type;
       region_second_shift <= second_shift;
       region_round_mask <= 6'((7'd1 << round_log2) - 7'd1);
+      region_gap <= gap;
       region_small <= (command_log2_width == 3'd2) && (command_log2_height == 3'd2);
       region_large <= (command_log2_width == 3'd5) && (command_log2_height == 3'd5);
-      pass_size <= 2'(first_log2 - 3'd2);
-      pass_type <= first_type;
-      pass_shift <= first_shift;
-    end else if (go && tap_last && round_last && !pass_second) begin
-      pass_size <= region_second_size;
-      pass_type <= region_second_type;
-      pass_shift <= region_second_shift;
     end
   end
 
+  assign pass_size_next = command_take ? first_size : region_second_size;
+
+  always_ff @(posedge clk) begin
+    if (command_take || pass_turn) begin
+      pass_size <= pass_size_next;
+      pass_wide <= (pass_size_next == 2'd3);
+      pass_tap_mask <= {pass_size_next == 2'd3, pass_size_next >= 2'd2, pass_size_next != 2'd0};
+      pass_type <= command_take ? first_type : region_second_type;
+      pass_shift <= command_take ? first_shift : region_second_shift;
+    end
+  end
+
+  // A pass has at least four taps, so the last-tap flag is clear after every
+  // restart. A 4x4 region has one round, which is always the last.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_valid <= 1'b0;
       pass_second <= 1'b0;
       round <= '0;
       tap <= '0;
+      tap_last <= 1'b0;
+      round_last <= 1'b0;
       region_parity <= 1'b0;
     end else begin
       pass_valid <= pass_valid_next;
@@ -329,16 +357,22 @@ module rte_lane_sequencer
         pass_second <= 1'b0;
         round <= '0;
         tap <= '0;
+        tap_last <= 1'b0;
+        round_last <= (command_log2_width == 3'd2) && (command_log2_height == 3'd2);
         region_parity <= !region_parity;
       end else if (go) begin
         if (!tap_last) begin
           tap <= tap + 1'b1;
+          tap_last <= tap_next_last;
         end else begin
           tap <= '0;
+          tap_last <= 1'b0;
           if (!round_last) begin
             round <= round + 1'b1;
+            round_last <= round_next_last;
           end else begin
             round <= '0;
+            round_last <= region_small;
             pass_second <= 1'b1;
           end
         end
@@ -359,11 +393,11 @@ module rte_lane_sequencer
       if (input_valid && input_ready) begin
         staging_write_pointer <= !staging_write_pointer;
       end
-      if (free && (pass_size != 2'd3)) begin
+      if (free && !pass_wide) begin
         staging_read_pointer <= !staging_read_pointer;
       end
-      if (go && tap_last && round_last && !pass_second) begin
-        gap_count <= gap;
+      if (pass_turn) begin
+        gap_count <= region_gap;
       end else if (gap_count != 2'd0) begin
         gap_count <= gap_count - 1'b1;
       end
@@ -392,15 +426,14 @@ module rte_lane_sequencer
   // multiply and accumulate stages
   always_ff @(posedge clk) begin
     if (issue_valid) begin
-      sample_size <= issue_size;
       sample_first <= issue_first;
       sample_last <= issue_last;
       sample_shift <= issue_shift;
     end
     if (sample_valid) begin
-      product_first <= sample_first;
+      product_first <= {QUARTERS{sample_first}};
       product_last <= sample_last;
-      product_shift <= sample_shift;
+      product_shift <= '{QUARTERS{sample_shift}};
     end
     if (product_valid) begin
       accumulate_last <= product_last;
@@ -408,6 +441,8 @@ module rte_lane_sequencer
   end
 
   assign scale_load = accumulate_valid && accumulate_last;
+
+  assign high_bits = {ACCUMULATOR_BITS{1'b1}} << (5'(pass_shift) + 5'(SAMPLE_BITS - 1));
 
   // round descriptor, taken at the decision of its last tap
   always_ff @(posedge clk) begin
@@ -418,7 +453,8 @@ module rte_lane_sequencer
       round_parity <= region_parity;
       round_size <= pass_size;
       round_index <= round;
-      round_shift <= pass_shift;
+      round_shift <= '{QUARTERS{pass_shift}};
+      round_mask <= '{QUARTERS{high_bits[ACCUMULATOR_BITS-2:SAMPLE_BITS-1]}};
       round_tag <= region_tag;
       round_region <= region_index;
       round_region_last <= pass_second && round_last;
@@ -426,6 +462,7 @@ module rte_lane_sequencer
   end
 
   assign scale_shift = round_shift;
+  assign scale_mask = round_mask;
 
   always_ff @(posedge clk) begin
     if (scale_load) begin
@@ -481,6 +518,9 @@ module rte_lane_sequencer
   end
 
   // checks
+  last_flags: assert property (@(posedge clk) disable iff (!rst_n)
+    pass_valid |-> (tap_last == (tap == {pass_tap_mask, 2'b11})) && (round_last == (round == region_round_mask)));
+
   credit_limit: assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_BITS'(OUTPUT_CREDITS));
 
   command_size: assert property (@(posedge clk) disable iff (!rst_n)

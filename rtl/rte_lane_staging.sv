@@ -21,14 +21,14 @@ module rte_lane_staging
   input  logic [63:0]            transpose_data [2],
   input  logic [255:0]           scaled,
 
-  // one sample for each group of columns
-  output logic [SAMPLE_BITS-1:0] group_sample [4]
+  // one sample for each quarter of the columns
+  output logic [SAMPLE_BITS-1:0] quarter_sample [4]
 );
 
   localparam int GROUPS = 4;
+  localparam int QUARTERS = 4;
 
   logic [255:0]           entry [2];
-  logic [255:0]           staged;
   logic [63:0]            transposed;
   logic [SAMPLE_BITS-1:0] sample_next [GROUPS];
 
@@ -40,33 +40,45 @@ module rte_lane_staging
     end
   end
 
-  assign staged = entry[issue_entry];
   assign transposed = transpose_data[issue_buffer];
 
   // group g reads sample g*N + tap of a staged beat, sample offset + g of a
-  // transpose word, or sample 4*tap + g of the register transpose
+  // transpose word, or sample 4*tap + g of the register transpose. The staged
+  // entry is chosen after the sample, so that its select reaches 64 bits, not 256.
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    logic [3:0] staged_index;
-    logic [1:0] word_index;
-    logic [3:0] register_index;
+    logic [3:0]             staged_index;
+    logic [1:0]             word_index;
+    logic [3:0]             register_index;
+    logic [SAMPLE_BITS-1:0] staged_sample [2];
 
     assign staged_index = 4'((group << (3'(issue_size) + 3'd2)) + issue_tap);
     assign word_index = issue_offset + 2'(group);
     assign register_index = {issue_tap[1:0], 2'(group)};
+    assign staged_sample[0] = entry[0][16*staged_index +: 16];
+    assign staged_sample[1] = entry[1][16*staged_index +: 16];
 
     always_comb begin
       if (!issue_second_pass) begin
-        sample_next[group] = staged[16*staged_index +: 16];
+        sample_next[group] = staged_sample[issue_entry];
       end else if (issue_register_transpose) begin
         sample_next[group] = scaled[16*register_index +: 16];
       end else begin
         sample_next[group] = transposed[16*word_index +: 16];
       end
     end
+  end
 
+  // Quarter q of the columns belongs to group q / (N/4). The choice is made
+  // here, a stage ahead of the columns, so that each quarter's register drives
+  // only its own four columns.
+  for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : g_quarter
     always_ff @(posedge clk) begin
       if (issue_valid) begin
-        group_sample[group] <= sample_next[group];
+        case (issue_size)
+          2'd0: quarter_sample[quarter] <= sample_next[quarter];
+          2'd1: quarter_sample[quarter] <= sample_next[quarter / 2];
+          default: quarter_sample[quarter] <= sample_next[0];
+        endcase
       end
     end
   end

@@ -47,8 +47,9 @@ module rte_mac_column
   logic [W-1:0]                  total_sum;
   logic [W-1:0]                  total_carry;
 
-  // radix-4 booth digits of the coefficient
-  assign coefficient_padded = {coefficient, 1'b0};
+  // radix-4 booth digits of the magnitude, each turned negative by the
+  // coefficient's sign bit, which leaves a zero digit at zero
+  assign coefficient_padded = {1'b0, coefficient[COEF_BITS-2:0], 1'b0};
 
   for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
     logic [2:0] bits;
@@ -56,7 +57,7 @@ module rte_mac_column
     assign bits = coefficient_padded[2*digit +: 3];
     assign digit_one[digit] = bits[1] ^ bits[0];
     assign digit_two[digit] = (bits == 3'b100) || (bits == 3'b011);
-    assign digit_negative[digit] = bits[2];
+    assign digit_negative[digit] = bits[2] ^ coefficient[COEF_BITS-1];
 
     always_comb begin
       magnitude[digit] = '0;

@@ -9,4 +9,6 @@ rtl/rte_lane_sequencer.sv
 rtl/rte_lane_staging.sv
 rtl/rte_lane_scaling.sv
 rtl/rte_lane.sv
+tests/unit/lane/rte_matrix_pkg.sv
 tests/unit/lane/rte_lane_tb.sv
+tests/unit/lane/rte_coef_table_tb.sv
