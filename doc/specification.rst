@@ -15,54 +15,72 @@ A descriptor enters ``rte_desc_in``, which checks it against the supported set, 
 
    * - unit
      - function
-     - cells (estimate)
+     - cells (first estimate)
+     - cells (synthesized)
    * - ``rte_desc_in``
      - descriptor register, check, region table, four CU slots
      - 800
+     - 570
    * - ``rte_residual_in``
      - residual intake, position count, bank write requests
      - 1,000
+     - 659
    * - ``rte_residual_banks``
      - four single-port banks, arbitration, forward read stream, distortion reads
      - 1,500
+     - 1,212
    * - ``rte_scheduler``
      - forward issue in dependency order, inverse order queue
      - 2,500
+     - 914
    * - ``rte_scoreboard``
-     - state of 16 regions, slot release
+     - slot state, issue eligibility, slot release
      - 2,500
+     - 162
    * - ``rte_coef_table``
      - broadcast coefficient table, one port for each lane
      - 8,000
+     - 11,004
    * - ``rte_lane`` (``u_fwd_lane``, ``u_inv_lane``)
      - sequencer, input staging, 16 MAC columns, scaling, transpose
      - 2 x 13,000
+     - 15,395 and 15,326
    * - ``rte_mac_column``
      - 16-bit by 8-bit signed multiply and accumulate
-     - 500 each, inside the lanes
+     - 500 each
+     - about 620 each, inside the lanes
    * - ``rte_coef_out``
      - output buffer and skid for the registered ``coef_ready``
      - 1,800
+     - 1,937
    * - ``rte_dq_in``
      - 256-bit intake with rate
      - 1,300
+     - 1,202
    * - ``rte_recon_out``
-     - inverse result buffer, 64-bit output with skid
+     - four result entries of 16 samples, 64-bit output
      - 700
+     - 1,848
    * - ``rte_distortion``
      - SSE, cost, cost queue
      - 3,500
+     - 5,571
    * - ``rte_axi_regs``
      - AXI4-Lite slave and registers
      - 1,500
-   * - wrappers
-     - ``rte_sram_sp_256x64``, ``rte_sram_2p_128x64``, ``rte_clock_gate``
+     - 674
+   * - wrappers and top
+     - ``rte_sram_sp_256x64``, ``rte_sram_2p_128x64``, ``rte_clock_gate``, glue
      - 300
+     - 1,991
    * - total
      -
      - about 50,000
+     - 58,473
 
-The size parameter is ``MAC_COLUMNS`` in ``rte_pkg``. The requirements allow 12 to 20 columns, but only 16 meets both the 4x4 latency and the throughput scaled to the column count (see `Sizes and margins`_), so it is 16. The first synthesis counts the cells; where the count differs from the estimate, this table is corrected and the column count stays.
+The synthesized figures are from the trial netlist of the lane timing fixes (registers kept as written, inferred register-group clock gates, LVT and RVT at the slow corner). The planned size is therefore about 58,000 cells, and the outline follows from it. The lanes and the table are larger than first estimated because every coefficient is computed per column from the magnitude lists and the control registers that reach all 16 columns are copied per quarter; the scoreboard is smaller because the order queue, the lanes and the distortion unit track a region after its issue.
+
+The size parameter is ``MAC_COLUMNS`` in ``rte_pkg``. The requirements allow 12 to 20 columns, but only 16 meets both the 4x4 latency and the throughput scaled to the column count (see `Sizes and margins`_), so it is 16. The synthesized count corrected the planned size above; the column count stayed.
 
 Regions and transforms
 ----------------------
@@ -74,12 +92,12 @@ The block provides these transforms only; the AVS3 dedicated 4x4 intra transform
 Lanes
 -----
 
-Both lanes are instances of ``rte_lane``, the forward one with ``INVERSE`` 0 and the inverse one with ``INVERSE`` 1. A lane has 16 MAC columns. A column multiplies a 16-bit sample by an 8-bit signed coefficient and accumulates over the taps of one output. It has two pipeline stages (multiply to carry-save, accumulate), and the scaling stage (offset, arithmetic shift, clip) is a third.
+Both lanes are instances of ``rte_lane``, the forward one with ``INVERSE`` 0 and the inverse one with ``INVERSE`` 1. A lane has 16 MAC columns. A column multiplies a 16-bit sample by an 8-bit signed coefficient and accumulates over the taps of one output. It has two pipeline stages (multiply to carry-save, accumulate), and the scaling stage (carry-propagate add, arithmetic shift, clip) is a third. The rounding offset is the accumulator's start value at the first tap, and the saturation value is applied after the scaling register from a registered overflow mask. Control registers that reach all 16 columns (first-tap flag, shift, overflow mask) have one copy for each quarter of the lane.
 
 Mapping
 ~~~~~~~
 
-In an N-point pass, the columns form 16/N groups of N for N of 4, 8 and 16. Each group computes the N outputs of one input vector (a row or a column), so a round of N cycles computes 16/N vectors. For N of 32 one group of 16 columns computes outputs 0 to 15 of a vector in a round of 32 cycles and outputs 16 to 31 in the next. In each cycle of a round the sample at tap t of each group's vector is broadcast to that group, and column c receives the coefficient of output ``c mod N`` (plus 16 in the second half of a 32-point vector) at tap t, from the coefficient table.
+In an N-point pass, the columns form 16/N groups of N for N of 4, 8 and 16. Each group computes the N outputs of one input vector (a row or a column), so a round of N cycles computes 16/N vectors. For N of 32 one group of 16 columns computes outputs 0 to 15 of a vector in a round of 32 cycles and outputs 16 to 31 in the next. In each cycle of a round the sample at tap t of each group's vector is broadcast to that group (the choice of sample for each quarter of the lane is made in the input staging, so no size signal reaches the columns), and column c receives the coefficient of output ``c mod N`` (plus 16 in the second half of a 32-point vector) at tap t, from the coefficient table.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +141,7 @@ A lane has no stall that freezes its pipeline. Its sequencer starts a round only
 
 This replaces a lane-wide stall net. A stall taken from the registered quantizer ready would have to reach every register of the lane and its broadcast path in the next cycle, and a stall shared by both lanes deadlocks when the quantizer's input waits on its output. With credits the only wide control nets are the pipeline valid bits, which are registered at every stage.
 
-The forward lane's consumer is ``rte_coef_out``, with four result entries. The inverse lane's consumer is ``rte_recon_out``, also with four entries of 16 samples, and an entry is freed only when both the reconstruction output and the distortion unit have taken it. A full cost queue stops the distortion unit, which holds back the inverse lane's credits.
+The forward lane's consumer is ``rte_coef_out``, with four result entries, one of them the output register. The inverse lane's consumer is ``rte_recon_out``, with four entries of 16 samples and an output register, and an entry is freed only when its fourth beat has been loaded into the output register and the distortion unit has read it. When the output is idle, beat 0 of a new result goes straight into the output register, which holds the 4x4 latency. A full cost queue stops the distortion unit, which holds back the inverse lane's credits. The port's ready only advances the output register; everything behind it sees registered events, such as the lane credit one cycle after a beat is taken.
 
 4x4 inverse latency
 ~~~~~~~~~~~~~~~~~~~
@@ -161,7 +179,7 @@ Coefficient table
 
 ``rte_coef_table`` sits between the lanes and has one read port for each lane. A port is addressed by standard, type, size, direction, first output (0 or 16) and tap, and returns 16 coefficients of 8 bits, one for each MAC column, in a register. The lane registers them once more at its middle, so the broadcast never crosses more than half a lane in one cycle. For the forward direction column c gets ``T[first + (c mod N)][tap]``, and for the inverse direction ``T[tap][first + (c mod N)]``, where T is the N-point matrix with rows as basis functions.
 
-The table stores no full matrices. Every matrix of both standards is built from a short list of magnitudes, one list for DCT-II of each standard and one for DST-VII of each size and standard, with a sign and an index that follow from the row and column numbers, and DCT-VIII rows are DST-VII rows reversed with alternating signs. Bullhead-RTE transform matrices gives the lists and the rules. Each column of a port computes its index and sign and selects from the lists, so the table holds a few hundred constants.
+The port takes a request in one cycle and has the coefficients in its output register at the end of it. A round's requests run from tap 0 to N-1 in consecutive cycles with one standard, so each column steps its index by a constant instead of multiplying; assertions in the table check this order. The coefficients go to the lanes as sign and magnitude (bit 7 the sign, bits 6 to 0 the magnitude), and the MAC's Booth digits take the sign. The table stores no full matrices. Every matrix of both standards is built from a short list of magnitudes, one list for DCT-II of each standard and one for DST-VII of each size and standard, with a sign and an index that follow from the row and column numbers, and DCT-VIII rows are DST-VII rows reversed with alternating signs. Bullhead-RTE transform matrices gives the lists and the rules. Each column of a port computes its index and sign and selects from the lists, so the table holds a few hundred constants.
 
 Memories
 --------
@@ -199,38 +217,40 @@ A word holds four samples of one intermediate vector. The first pass writes vect
 Scheduling and the scoreboard
 -----------------------------
 
-``rte_desc_in`` holds the descriptor of each slot and its region table (origin, size and types of up to four regions). ``rte_scoreboard`` holds for each of the 16 regions (slot, index) one of these states:
+``rte_desc_in`` holds the descriptor of each slot and its region table (origin, size and types of up to four regions). ``rte_scoreboard`` keeps, for each slot, only the state that drives a decision:
 
 .. list-table::
    :header-rows: 1
 
    * - state
      - meaning
-   * - idle
-     - no region
-   * - filling
-     - residual arriving or not yet arrived
-   * - ready
-     - residual complete, waiting for the forward lane
-   * - forward
-     - in the forward lane or its output
-   * - returning
-     - coefficients sent, waiting for the dequantized beats
-   * - inverse
-     - in the inverse lane, the reconstruction output or the distortion unit
-   * - done
-     - cost record accepted
+   * - busy
+     - the tag is allocated
+   * - supported
+     - the descriptor passed the check, so the slot has regions
+   * - filled
+     - one bit a region: its last residual word has been written to the bank
+   * - next issue
+     - the index of the next region to send to the forward lane
+   * - residual closed
+     - the beat with ``res_last`` (or the last beat by count) has been taken
+   * - cost closed
+     - the CU's last cost record has been accepted at the port
+   * - age
+     - an age matrix over the four slots, set at allocation
 
-A slot also keeps the age of its CU (descriptor order), the index of the next region to issue, whether its ``res_last`` beat has been taken, and whether its last cost record has been accepted. It is released when both hold.
+A slot may issue when it is busy and supported, its next region exists and that region is filled. It is released at the edge after both closed bits hold. What happens to a region after its issue is tracked by the order queue, the lanes and the distortion unit, not by the scoreboard.
 
-The scheduler issues one region at a time to the forward lane: among the slots whose next region is ready, the oldest. The issue carries the region's tag, index, standard, size and types to the forward lane and the bank read stream, and pushes the same into the inverse order queue (16 entries, enough for every region in the block). The inverse lane takes its commands from that queue, because the quantizer returns regions in the order it received them. ``rte_dq_in`` compares each beat's tag and region with the head of the queue and sets ``ERROR.DQ`` on a mismatch.
+The scheduler issues one region at a time to the forward lane: among the slots that may issue, the oldest. The issue carries the region's tag, index, standard, size and types to the forward lane and the bank read stream, which take it in their own cycles, and pushes the same into the inverse order queue (16 entries, enough for every region in the block). The next issue waits until both have taken the last one, so issues are at least two cycles apart. The inverse lane takes its commands from that queue as soon as an entry is there, ahead of the region's data, because the quantizer returns regions in the order it received them. ``rte_dq_in`` counts w*h/16 beats a region itself, takes the rate from the last beat by that count, and sets ``ERROR.DQ`` when a beat's tag, region or ``dq_last`` disagrees with the queue head and the count. An entry is freed when the distortion unit starts its region.
+
+A descriptor is processed in the cycle after it is taken, or later while residual beats taken before it are still being classified, so that a ``res_last`` that frees a tag is seen before a new descriptor for it. Residual data always goes to the position of the block's own count, and a CU's residual closes at ``res_last`` or at its last beat by count, whichever comes first. An early ``res_last`` marks the remaining regions filled so that the slot drains.
 
 An ISP region's residual depends on the reconstruction of the region before it, so it arrives late and is simply not ready until then. The scheduler needs no rule of its own for it, and other CUs' regions pass it meanwhile. An unsupported descriptor's slot has no regions; its error record is queued in the distortion unit's cost queue at once.
 
 Distortion and cost
 -------------------
 
-For each inverse result entry the distortion unit reads the four original words from the banks, forms the four-sample differences of each word (17 bits), squares them and adds them into the region's 44-bit sum. The rate R of the region arrives with its last dequantized beat and is kept in the inverse order queue entry. At the region's end the unit computes ``lambda*R`` (24 by 16 bits) over two pipeline stages, adds 128, shifts right by 8, adds D, and queues the record. The cost queue has four entries and drives ``cost_valid`` from a register.
+A region starts in the distortion unit once its last dequantized beat has passed, its first result entry exists and the cost queue has room, which is reserved at the start so that a finished region never waits. For each inverse result entry the distortion unit reads the four original words from the banks, forms the four-sample differences of each word (17 bits), squares them and adds them into the region's 44-bit sum. The rate R of the region arrives with its last dequantized beat and is kept in the inverse order queue entry. At the region's end the unit computes ``lambda*R`` (24 by 16 bits) over two pipeline stages, adds 128, shifts right by 8, adds D, and queues the record. The cost queue has four entries and drives ``cost_valid`` from a register.
 
 Clocks, resets and modes
 ------------------------
@@ -269,7 +289,7 @@ Throughput. An 8x8 2-D transform is 2 x 8 x 8 x 8 = 1,024 multiply-accumulates, 
 
 CU slots. A CU holds its slot from its residual to its last cost record: about 16 cycles of intake, 64 in the forward lane, the quantizer round trip Q, 64 in the inverse lane and about 10 for the cost, so about 154 + Q cycles. To keep both lanes busy on 8x8 CUs a CU must finish every 64 cycles, so the slots needed are (154 + Q)/64, which is 3.4 at the stated Q of 64. Two slots would leave each lane busy about 55% of the time. So the engine has four slots, and the banks are sized to hold four 32x32 CUs (4 x 1,024 samples of 16 bits, 64 KB in all).
 
-Stage budget. Every flop is an SDFH scan flop. At the slow corner its clock-to-QN is about 125 ps in RVT (94 ps in LVT) and its setup about 37 ps (24 ps). With 30 ps of setup uncertainty and 5% OCV on the logic and on the part of the 350 ps tree that two registers do not share (about 30 ps), a stage has about 735 ps of logic with RVT flops and 778 ps with LVT flops. Flops are LVT. A MAC column's multiply stage (a radix-4 Booth array of four partial products and a 4:2 compressor) and its accumulate stage (a carry-save add of 29 bits) each fit one stage, and the carry-propagate add is placed in the scaling stage with the shift and clip.
+Stage budget. Every flop is an SDFH scan flop. At the slow corner its clock-to-QN is about 125 ps in RVT (94 ps in LVT) and its setup about 37 ps (24 ps). With 30 ps of setup uncertainty and 5% OCV on the logic and on the part of the 350 ps tree that two registers do not share (about 30 ps), a stage has about 735 ps of logic with RVT flops and 778 ps with LVT flops. Synthesis chooses LVT or RVT for each flop by its slack, and SLVT is not used. A MAC column's multiply stage (a radix-4 Booth array of four partial products and a 4:2 compressor) and its accumulate stage (a carry-save add of 29 bits) each fit one stage, and the carry-propagate add is placed in the scaling stage with the shift and clip.
 
 Port budgets. Input and output delays are counted from the mean clock arrival at the registers: 400 ps for the quantizer streams, 500 ps for prediction, 450 ps for reconstruction and cost, and 1.1 ns of ``axi_clk`` for AXI4-Lite. Every port goes straight to or from a register, so a port path has 500 to 600 ps for its wire, and the 256-bit quantizer buses, which converge on the north edge, meet their registers at the edge.
 
