@@ -52,7 +52,7 @@ A descriptor enters ``rte_desc_in``, which checks it against the supported set, 
    * - ``rte_coef_out``
      - output buffer and skid for the registered ``coef_ready``
      - 1,800
-     - 1,937
+     - 1,718
    * - ``rte_dq_in``
      - 256-bit intake with rate
      - 1,300
@@ -60,11 +60,11 @@ A descriptor enters ``rte_desc_in``, which checks it against the supported set, 
    * - ``rte_recon_out``
      - four result entries of 16 samples, 64-bit output
      - 700
-     - 1,848
+     - 1,897
    * - ``rte_distortion``
      - SSE, cost, cost queue
      - 3,500
-     - 5,571
+     - 6,353
    * - ``rte_axi_regs``
      - AXI4-Lite slave and registers
      - 1,500
@@ -76,9 +76,9 @@ A descriptor enters ``rte_desc_in``, which checks it against the supported set, 
    * - total
      -
      - about 50,000
-     - 58,473
+     - 58,621
 
-The synthesized figures are from the trial netlist of the lane timing fixes (registers kept as written, inferred register-group clock gates, LVT and RVT at the slow corner). The planned size is therefore about 58,000 cells, and the outline follows from it. The lanes and the table are larger than first estimated because every coefficient is computed per column from the magnitude lists and the control registers that reach all 16 columns are copied per quarter; the scoreboard is smaller because the order queue, the lanes and the distortion unit track a region after its issue.
+The synthesized figures are from the trial netlist after the lane and output-stage timing fixes (registers kept as written, inferred register-group clock gates, LVT and RVT at the slow corner). The planned size is therefore about 59,000 cells, and the outline follows from it. The lanes and the table are larger than first estimated because every coefficient is computed per column from the magnitude lists and the control registers that reach all 16 columns are copied per quarter; the scoreboard is smaller because the order queue, the lanes and the distortion unit track a region after its issue.
 
 The size parameter is ``MAC_COLUMNS`` in ``rte_pkg``. The requirements allow 12 to 20 columns, but only 16 meets both the 4x4 latency and the throughput scaled to the column count (see `Sizes and margins`_), so it is 16. The synthesized count corrected the planned size above; the column count stayed.
 
@@ -250,7 +250,7 @@ An ISP region's residual depends on the reconstruction of the region before it, 
 Distortion and cost
 -------------------
 
-A region starts in the distortion unit once its last dequantized beat has passed, its first result entry exists and the cost queue has room, which is reserved at the start so that a finished region never waits. For each inverse result entry the distortion unit reads the four original words from the banks, forms the four-sample differences of each word (17 bits), squares them and adds them into the region's 44-bit sum. The rate R of the region arrives with its last dequantized beat and is kept in the inverse order queue entry. At the region's end the unit computes ``lambda*R`` (24 by 16 bits) over two pipeline stages, adds 128, shifts right by 8, adds D, and queues the record. The cost queue has four entries and drives ``cost_valid`` from a register.
+A region starts in the distortion unit once its last dequantized beat has passed, its first result entry exists and the cost queue has room, which is reserved at the start so that a finished region never waits. For each inverse result entry the distortion unit reads the four original words from the banks and forms the difference of every sample as a 16-bit magnitude. It squares each magnitude from its 8-bit halves (high by high, low by low, and the cross product as two 8 by 4 products) and keeps the region's sum in carry-save form, resolved once at the region's end into the 44-bit D. The rate R of the region arrives with its last dequantized beat by count. The unit forms ``lambda*R`` (24 by 16 bits) from four 24 by 4 products over three stages, adds 128, shifts right by 8, adds D, and queues the record. The cost queue has four entries and drives ``cost_valid`` from a register.
 
 Clocks, resets and modes
 ------------------------

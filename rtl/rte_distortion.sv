@@ -50,6 +50,8 @@ module rte_distortion
   localparam int RECORD_BITS = COST_ERROR_BIT + 1;
   localparam int SUM_BITS = 44;
   localparam int RATE_COST_BITS = LAMBDA_BITS + 16 - LAMBDA_FRACTION;
+  localparam int RATE_PRODUCT_BITS = LAMBDA_BITS + 4;
+  localparam int RATE_PAIR_BITS = LAMBDA_BITS + 8;
   localparam int QUEUE_DEPTH = 4;
 
   logic distortion_clk;
@@ -75,6 +77,11 @@ module rte_distortion
   logic                   region_end;
   logic [4:0]             sample_row;
   logic                   granted;
+  logic [3:0][63:0]       entry_words;
+
+  logic [4:0]             row_next;
+  logic [2:0]             word_next;
+  logic [1:0]             entry_word_next;
 
   // pipeline
   logic                   word_valid_a;
@@ -89,30 +96,41 @@ module rte_distortion
   logic                   first_b;
   logic                   last_b;
   logic [63:0]            recon_b;
-  logic [LAMBDA_BITS+7:0] product_low_b;
-  logic [LAMBDA_BITS+7:0] product_high_b;
+  logic [RATE_PRODUCT_BITS-1:0] rate_product_b [4];
   logic [4:0]             label_b;
 
   logic                   word_valid_c;
   logic                   first_c;
   logic                   last_c;
-  logic signed [16:0]     difference_c [4];
-  logic [RATE_COST_BITS-1:0] rate_cost_c;
+  logic [15:0]            magnitude_c [4];
+  logic [RATE_PAIR_BITS-1:0] rate_pair_c [2];
   logic [4:0]             label_c;
 
   logic                   word_valid_d;
   logic                   first_d;
   logic                   last_d;
-  logic [32:0]            square_d [4];
+  logic [31:0]            square_outer_d [4];
+  logic [11:0]            cross_low_d [4];
+  logic [11:0]            cross_high_d [4];
   logic [RATE_COST_BITS-1:0] rate_cost_d;
   logic [4:0]             label_d;
 
-  logic [SUM_BITS-1:0]    sum;
-  logic [SUM_BITS-1:0]    sum_next;
-  logic                   record_valid_e;
-  logic [SUM_BITS-1:0]    distortion_e;
+  logic [SUM_BITS-1:0]    word_operand [12];
+  logic [SUM_BITS-1:0]    tree_sum [12];
+  logic [SUM_BITS-1:0]    tree_carry [12];
+  logic [SUM_BITS-1:0]    kept_sum;
+  logic [SUM_BITS-1:0]    kept_carry;
+  logic                   word_valid_e;
+  logic                   last_e;
+  logic [SUM_BITS-1:0]    sum_e;
+  logic [SUM_BITS-1:0]    carry_e;
   logic [RATE_COST_BITS-1:0] rate_cost_e;
   logic [4:0]             label_e;
+
+  logic                   record_valid_f;
+  logic [SUM_BITS-1:0]    distortion_f;
+  logic [RATE_COST_BITS-1:0] rate_cost_f;
+  logic [4:0]             label_f;
 
   // cost queue
   logic [SLOTS-1:0]        error_pending;
@@ -136,7 +154,8 @@ module rte_distortion
              || word_valid_b
              || word_valid_c
              || word_valid_d
-             || record_valid_e
+             || word_valid_e
+             || record_valid_f
              || (queued != 3'd0)
              || (error_pending != '0)
              || accepted_valid;
@@ -151,7 +170,7 @@ module rte_distortion
   // Queue space is reserved when a region starts and when an error record
   // is pushed, so a finished region never waits for the queue.
   assign space = ({1'b0, queued} + {1'b0, reserved}) < 4'(QUEUE_DEPTH);
-  assign error_push = (error_pending != '0) && space && !record_valid_e;
+  assign error_push = (error_pending != '0) && space && !record_valid_f;
   assign region_start = !reading && head_valid && entry_valid && space && !error_push;
 
   always_comb begin
@@ -172,18 +191,19 @@ module rte_distortion
   assign read_address = {slot[0], sample_row[4:1], x_word + word};
   assign granted = read_valid && read_grant;
   assign entry_done = granted && (entry_word == 2'd3);
+  assign entry_words = entry_data;
+
+  assign row_next = region_start ? 5'd0 : row + 5'(row_end);
+  assign word_next = (region_start || row_end) ? 3'd0 : word + 3'd1;
+  assign entry_word_next = region_start ? 2'd0 : entry_word + 2'd1;
 
   always_ff @(posedge distortion_clk) begin
     if (!rst_n) begin
       reading <= 1'b0;
       reserved <= 3'd0;
     end else begin
-      if (region_start) begin
-        reading <= 1'b1;
-      end else if (granted && region_end) begin
-        reading <= 1'b0;
-      end
-      reserved <= reserved + 3'(region_start) - 3'(record_valid_e);
+      reading <= region_start || (reading && !(granted && region_end));
+      reserved <= reserved + 3'(region_start) - 3'(record_valid_f);
     end
   end
 
@@ -198,19 +218,12 @@ module rte_distortion
       log2_height <= head_log2_height;
       lambda <= slot_lambda[head_tag];
       rate <= head_rate;
-      row <= 5'd0;
-      word <= 3'd0;
-      entry_word <= 2'd0;
-      first_word <= 1'b1;
-    end else if (granted) begin
-      entry_word <= entry_word + 2'd1;
-      first_word <= 1'b0;
-      if (row_end) begin
-        row <= row + 5'd1;
-        word <= 3'd0;
-      end else begin
-        word <= word + 3'd1;
-      end
+    end
+    if (region_start || granted) begin
+      row <= row_next;
+      word <= word_next;
+      entry_word <= entry_word_next;
+      first_word <= region_start;
     end
   end
 
@@ -221,13 +234,15 @@ module rte_distortion
       word_valid_b <= 1'b0;
       word_valid_c <= 1'b0;
       word_valid_d <= 1'b0;
-      record_valid_e <= 1'b0;
+      word_valid_e <= 1'b0;
+      record_valid_f <= 1'b0;
     end else begin
       word_valid_a <= granted;
       word_valid_b <= word_valid_a;
       word_valid_c <= word_valid_b;
       word_valid_d <= word_valid_c;
-      record_valid_e <= word_valid_d && last_d;
+      word_valid_e <= word_valid_d;
+      record_valid_f <= word_valid_e && last_e;
     end
   end
 
@@ -237,7 +252,7 @@ module rte_distortion
     if (granted) begin
       first_a <= first_word;
       last_a <= region_end;
-      recon_a <= entry_data[64*entry_word +: 64];
+      recon_a <= entry_words[entry_word];
     end
     if (granted && region_end) begin
       lambda_a <= lambda;
@@ -246,7 +261,7 @@ module rte_distortion
     end
   end
 
-  // lambda*R in two halves
+  // lambda*R in four products of 24 by 4 bits
   always_ff @(posedge distortion_clk) begin
     if (word_valid_a) begin
       first_b <= first_a;
@@ -254,70 +269,128 @@ module rte_distortion
       recon_b <= recon_a;
     end
     if (word_valid_a && last_a) begin
-      product_low_b <= lambda_a * rate_a[7:0];
-      product_high_b <= lambda_a * rate_a[15:8];
+      for (int part = 0; part < 4; part++) begin
+        rate_product_b[part] <= lambda_a * rate_a[4*part +: 4];
+      end
       label_b <= label_a;
     end
   end
 
-  // differences and rounded lambda*R
+  // A difference of two 16-bit samples lies within +-65535, so its
+  // magnitude fits 16 bits and is squared unsigned.
+  function automatic logic [15:0] magnitude(input logic [15:0] original, input logic [15:0] reconstructed);
+    logic [16:0] forward;
+    logic [16:0] backward;
+    forward = 17'($signed(original)) - 17'($signed(reconstructed));
+    backward = 17'($signed(reconstructed)) - 17'($signed(original));
+    return forward[16] ? backward[15:0] : forward[15:0];
+  endfunction
+
+  // magnitudes, lambda*R products added in pairs
   always_ff @(posedge distortion_clk) begin
     if (word_valid_b) begin
       first_c <= first_b;
       last_c <= last_b;
       for (int sample = 0; sample < 4; sample++) begin
-        difference_c[sample] <= 17'($signed(read_data[16*sample +: 16])) - 17'($signed(recon_b[16*sample +: 16]));
+        magnitude_c[sample] <= magnitude(read_data[16*sample +: 16], recon_b[16*sample +: 16]);
       end
     end
     if (word_valid_b && last_b) begin
-      rate_cost_c <= RATE_COST_BITS'(({8'd0, product_high_b, 8'd0} + {16'd0, product_low_b} + 48'd128) >> LAMBDA_FRACTION);
+      for (int half = 0; half < 2; half++) begin
+        rate_pair_c[half] <= RATE_PAIR_BITS'(rate_product_b[2*half])
+                           + (RATE_PAIR_BITS'(rate_product_b[2*half+1]) << 4);
+      end
       label_c <= label_b;
     end
   end
 
-  // squares
+  // Squares from 8-bit halves: (256*H + L)^2 is {H*H, L*L} + (H*L << 9).
+  // H*L is formed as two 8 by 4 products, which the word tree adds.
   always_ff @(posedge distortion_clk) begin
     if (word_valid_c) begin
       first_d <= first_c;
       last_d <= last_c;
       for (int sample = 0; sample < 4; sample++) begin
-        square_d[sample] <= 33'(difference_c[sample] * difference_c[sample]);
+        square_outer_d[sample] <= {16'(magnitude_c[sample][15:8]) * 16'(magnitude_c[sample][15:8]),
+                                   16'(magnitude_c[sample][7:0]) * 16'(magnitude_c[sample][7:0])};
+        cross_low_d[sample] <= 12'(magnitude_c[sample][15:8]) * 12'(magnitude_c[sample][3:0]);
+        cross_high_d[sample] <= 12'(magnitude_c[sample][15:8]) * 12'(magnitude_c[sample][7:4]);
       end
     end
     if (word_valid_c && last_c) begin
-      rate_cost_d <= rate_cost_c;
+      rate_cost_d <= RATE_COST_BITS'(((41'(rate_pair_c[1]) << 8) + 41'(rate_pair_c[0]) + 41'd128) >> LAMBDA_FRACTION);
       label_d <= label_c;
     end
   end
 
-  // region sum
-  assign sum_next = (first_d ? '0 : sum)
-                  + SUM_BITS'(square_d[0])
-                  + SUM_BITS'(square_d[1])
-                  + SUM_BITS'(square_d[2])
-                  + SUM_BITS'(square_d[3]);
+  // The region sum is kept in carry-save form, so that a word costs six
+  // full-adder levels and no carry chain. The carry is resolved once, at
+  // the region's end.
+  function automatic logic [2*SUM_BITS-1:0] carry_save(input logic [SUM_BITS-1:0] a,
+                                                       input logic [SUM_BITS-1:0] b,
+                                                       input logic [SUM_BITS-1:0] c);
+    logic [SUM_BITS-1:0] sum;
+    logic [SUM_BITS-1:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  for (genvar sample = 0; sample < 4; sample++) begin : g_operand
+    assign word_operand[sample] = SUM_BITS'(square_outer_d[sample]);
+    assign word_operand[4 + sample] = SUM_BITS'(cross_low_d[sample]) << 9;
+    assign word_operand[8 + sample] = SUM_BITS'(cross_high_d[sample]) << 13;
+  end
+
+  assign kept_sum = first_d ? '0 : sum_e;
+  assign kept_carry = first_d ? '0 : carry_e;
+
+  // The kept sum joins at the fourth level, so that the select by first_d
+  // runs beside the first three.
+  assign {tree_carry[0], tree_sum[0]} = carry_save(word_operand[0], word_operand[1], word_operand[2]);
+  assign {tree_carry[1], tree_sum[1]} = carry_save(word_operand[3], word_operand[4], word_operand[5]);
+  assign {tree_carry[2], tree_sum[2]} = carry_save(word_operand[6], word_operand[7], word_operand[8]);
+  assign {tree_carry[3], tree_sum[3]} = carry_save(word_operand[9], word_operand[10], word_operand[11]);
+  assign {tree_carry[4], tree_sum[4]} = carry_save(tree_sum[0], tree_carry[0], tree_sum[1]);
+  assign {tree_carry[5], tree_sum[5]} = carry_save(tree_carry[1], tree_sum[2], tree_carry[2]);
+  assign {tree_carry[6], tree_sum[6]} = carry_save(tree_sum[3], tree_carry[3], tree_sum[4]);
+  assign {tree_carry[7], tree_sum[7]} = carry_save(tree_carry[4], tree_sum[5], tree_carry[5]);
+  assign {tree_carry[8], tree_sum[8]} = carry_save(tree_sum[6], tree_carry[6], tree_sum[7]);
+  assign {tree_carry[9], tree_sum[9]} = carry_save(tree_carry[7], kept_sum, kept_carry);
+  assign {tree_carry[10], tree_sum[10]} = carry_save(tree_sum[8], tree_carry[8], tree_sum[9]);
+  assign {tree_carry[11], tree_sum[11]} = carry_save(tree_sum[10], tree_carry[10], tree_carry[9]);
 
   always_ff @(posedge distortion_clk) begin
     if (word_valid_d) begin
-      sum <= sum_next;
+      last_e <= last_d;
+      sum_e <= tree_sum[11];
+      carry_e <= tree_carry[11];
     end
     if (word_valid_d && last_d) begin
-      distortion_e <= sum_next;
       rate_cost_e <= rate_cost_d;
       label_e <= label_d;
     end
   end
 
+  // region distortion
+  always_ff @(posedge distortion_clk) begin
+    if (word_valid_e && last_e) begin
+      distortion_f <= sum_e + carry_e;
+      rate_cost_f <= rate_cost_e;
+      label_f <= label_e;
+    end
+  end
+
   // cost queue
-  assign push = record_valid_e || error_push;
+  assign push = record_valid_f || error_push;
 
   always_comb begin
     push_record = '0;
-    if (record_valid_e) begin
-      push_record[COST_BITS-1:0] = COST_BITS'(distortion_e) + COST_BITS'(rate_cost_e);
-      push_record[COST_TAG_LSB +: 2] = label_e[1:0];
-      push_record[COST_REGION_LSB +: 2] = label_e[3:2];
-      push_record[COST_LAST_BIT] = label_e[4];
+    if (record_valid_f) begin
+      push_record[COST_BITS-1:0] = COST_BITS'(distortion_f) + COST_BITS'(rate_cost_f);
+      push_record[COST_TAG_LSB +: 2] = label_f[1:0];
+      push_record[COST_REGION_LSB +: 2] = label_f[3:2];
+      push_record[COST_LAST_BIT] = label_f[4];
     end else begin
       push_record[COST_TAG_LSB +: 2] = error_slot;
       push_record[COST_LAST_BIT] = 1'b1;

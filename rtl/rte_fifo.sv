@@ -26,12 +26,16 @@ module rte_fifo #(
   logic [WIDTH-1:0]      spare_head;
   logic [INDEX_BITS-1:0] spare_write;
   logic [INDEX_BITS-1:0] spare_read;
-  logic                  spare_empty;
-  logic                  head_open;
-  logic                  head_from_spare;
-  logic                  head_from_push;
+  logic [INDEX_BITS-1:0] spare_write_next;
+  logic [INDEX_BITS-1:0] spare_read_next;
+  logic                  spare_valid;
   logic                  spare_push;
-  logic [COUNT_BITS-1:0] next_count;
+  logic                  head_open;
+  logic                  head_load;
+  logic                  head_valid_next;
+  logic [WIDTH-1:0]      head_data_next;
+  logic [COUNT_BITS-1:0] count_kept;
+  logic [COUNT_BITS-1:0] count_popped;
 
   function automatic logic [INDEX_BITS-1:0] advance(input logic [INDEX_BITS-1:0] index);
     if (index == INDEX_BITS'(SPARE - 1)) begin
@@ -40,12 +44,29 @@ module rte_fifo #(
     return index + 1'b1;
   endfunction
 
-  assign spare_empty = (count <= COUNT_BITS'(1));
+  // oldest spare entry
+  always_comb begin
+    spare_head = spare_data[0];
+    for (int index = 1; index < SPARE; index++) begin
+      if (spare_read == INDEX_BITS'(index)) begin
+        spare_head = spare_data[index];
+      end
+    end
+  end
+
+  // Next values are prepared without pop, so that a ready port that drives
+  // pop reaches each register through one select.
+  assign spare_valid = (count > COUNT_BITS'(1));
+  assign head_valid_next = spare_valid || push;
+  assign head_data_next = spare_valid ? spare_head : push_data;
+  assign spare_read_next = advance(spare_read);
+  assign spare_write_next = advance(spare_write);
+  assign count_kept = count + COUNT_BITS'(push);
+  assign count_popped = count_kept - COUNT_BITS'(1);
+
   assign head_open = !head_valid || pop;
-  assign head_from_spare = head_open && !spare_empty;
-  assign head_from_push = head_open && spare_empty && push;
-  assign spare_push = push && !head_from_push;
-  assign next_count = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+  assign head_load = head_open && head_valid_next;
+  assign spare_push = push && (spare_valid || !head_open);
 
   // control
   always_ff @(posedge clk) begin
@@ -56,37 +77,30 @@ module rte_fifo #(
       spare_write <= '0;
       spare_read <= '0;
     end else begin
-      head_valid <= (head_valid && !pop) || head_from_spare || head_from_push;
-      count <= next_count;
-      not_full <= (next_count < COUNT_BITS'(DEPTH));
-      if (spare_push) begin
-        spare_write <= advance(spare_write);
+      if (head_open) begin
+        head_valid <= head_valid_next;
       end
-      if (head_from_spare) begin
-        spare_read <= advance(spare_read);
+      count <= pop ? count_popped : count_kept;
+      not_full <= pop ? (count_popped < COUNT_BITS'(DEPTH)) : (count_kept < COUNT_BITS'(DEPTH));
+      if (spare_push) begin
+        spare_write <= spare_write_next;
+      end
+      if (head_open && spare_valid) begin
+        spare_read <= spare_read_next;
       end
     end
   end
 
   // data
-  always_comb begin
-    spare_head = spare_data[0];
-    for (int index = 1; index < SPARE; index++) begin
-      if (spare_read == INDEX_BITS'(index)) begin
-        spare_head = spare_data[index];
-      end
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_data <= head_data_next;
     end
   end
 
+  // The free spare entry takes every push, also one that goes to the head,
+  // which keeps the ready input of the output port off these enables.
   always_ff @(posedge clk) begin
-    if (head_from_spare) begin
-      head_data <= spare_head;
-    end else if (head_from_push) begin
-      head_data <= push_data;
-    end
-
-    // The free spare entry takes every push, also one that goes to the head,
-    // which keeps the ready input of the output port off these enables.
     for (int index = 0; index < SPARE; index++) begin
       if (push && spare_write == INDEX_BITS'(index)) begin
         spare_data[index] <= push_data;

@@ -49,6 +49,9 @@ module rte_residual_banks (
   logic        row_end;
   logic        region_end;
   logic [4:0]  sample_row;
+  logic        command_taken;
+  logic [4:0]  row_next;
+  logic [2:0]  word_next;
   logic [3:0]  reserved;
   logic        issue;
   logic        stream_pop;
@@ -95,38 +98,33 @@ module rte_residual_banks (
   assign issue = stream_active && (reserved < 4'd8);
   assign stream_pop = stream_valid && stream_ready;
 
+  assign command_taken = stream_command_valid && stream_command_ready;
+  assign row_next = command_taken ? 5'd0 : row + 5'(row_end);
+  assign word_next = (command_taken || row_end) ? 3'd0 : word + 3'd1;
+
   always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
       stream_active <= 1'b0;
       reserved <= 4'd0;
       forward_valid <= 1'b0;
     end else begin
-      if (stream_command_valid && stream_command_ready) begin
-        stream_active <= 1'b1;
-      end else if (issue && region_end) begin
-        stream_active <= 1'b0;
-      end
+      stream_active <= command_taken || (stream_active && !(issue && region_end));
       reserved <= reserved + 4'(issue) - (stream_pop ? 4'd4 : 4'd0);
       forward_valid <= issue;
     end
   end
 
   always_ff @(posedge bank_clk) begin
-    if (stream_command_valid && stream_command_ready) begin
+    if (command_taken) begin
       slot <= stream_slot;
       x_word <= stream_x_word;
       y_quad <= stream_y_quad;
       log2_width <= stream_log2_width;
       log2_height <= stream_log2_height;
-      row <= 5'd0;
-      word <= 3'd0;
-    end else if (issue) begin
-      if (row_end) begin
-        row <= row + 5'd1;
-        word <= 3'd0;
-      end else begin
-        word <= word + 3'd1;
-      end
+    end
+    if (command_taken || issue) begin
+      row <= row_next;
+      word <= word_next;
     end
     if (issue) begin
       forward_bank <= {slot[1], sample_row[0]};

@@ -12,6 +12,7 @@ test-units:
 	$(call sim_test,tests/unit/control/residual_banks/files.f,rte_residual_banks_tb,$(TEST_LOGS)/rte_residual_banks_tb.log)
 	$(call sim_test,tests/unit/control/distortion/files.f,rte_distortion_tb,$(TEST_LOGS)/rte_distortion_tb.log)
 	$(call sim_test,tests/unit/control/axi_regs/files.f,rte_axi_regs_tb,$(TEST_LOGS)/rte_axi_regs_tb.log)
+	$(call sim_test,tests/unit/control/recon_out/files.f,rte_recon_out_tb,$(TEST_LOGS)/rte_recon_out_tb.log)
 
 # sign-off's function checks on the RTL and the bench
 test-function:
