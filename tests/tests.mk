@@ -14,9 +14,9 @@ test-units:
 	$(call sim_test,tests/unit/control/axi_regs/files.f,rte_axi_regs_tb,$(TEST_LOGS)/rte_axi_regs_tb.log)
 	$(call sim_test,tests/unit/control/recon_out/files.f,rte_recon_out_tb,$(TEST_LOGS)/rte_recon_out_tb.log)
 
-# sign-off's function checks on the RTL and the bench
+# sign-off's function checks on the RTL and the bench, coverage and mutants included
 test-function:
-	signoff run signoff/bullhead_rte.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff_function
+	signoff run signoff/bullhead_rte.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 ci-tests: test-model test-units test-function
 
