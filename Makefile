@@ -1,11 +1,13 @@
 include tools/tools.mk
+include tools/sim.mk
 
 DESIGN := bullhead_rte
-BUILD := build/flow
+BUILD ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_BUILD := $(BUILD)
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-export THREADS := 8
+THREADS ?= 8
+export THREADS
 
 SHELL := /bin/bash
 comma := ,
@@ -63,6 +65,43 @@ $(eval $(call layout_stage,detail_place,scan_stitch))
 
 place: detail_place
 
+# clock tree, routing, the ECO on the routed database, fill
+$(eval $(call layout_stage,cts,detail_place))
+$(eval $(call layout_stage,cts_repair,cts))
+$(eval $(call layout_stage,global_route,cts_repair))
+$(eval $(call layout_stage,detail_route,global_route))
+$(eval $(call layout_stage,eco,detail_route))
+$(eval $(call layout_stage,final,eco))
+
+clock: cts_repair
+route: detail_route
+
+# GDS streamed by KLayout, with the cells' own layouts and the macros as abstracts
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FINAL := $(BUILD)/final/$(DESIGN)
+gds_KEY := $(call hash,$(final_KEY),scripts/stream_gds.py $(FLOW_COMMON))
+$(STAMPS)/gds.$(gds_KEY): | $(STAMPS)/final.$(final_KEY)
+	$(call run_stage,gds,$(KLAYOUT_PYTHON) scripts/stream_gds.py --top $(DESIGN) --tech $(call setting,layer_map) \
+	  $(addprefix --lef ,$(call setting,tech_lef) $(call setting,cell_lefs) $(call setting,macro_lefs)) \
+	  $(addprefix --gds ,$(call setting,cell_gds)) --abstract '$(call setting,abstract_macros)' $(FINAL).def $(FINAL).gds)
+
+gds: $(STAMPS)/gds.$(gds_KEY)
+
+# hand-off views: abstract, netlist, parasitics and constraints, then a timing
+# model for each corner, each in a session of its own
+VIEWS := $(BUILD)/views
+views_KEY := $(call hash,$(gds_KEY),flow/abstract.tcl flow/timing_model.tcl $(FLOW_COMMON))
+$(STAMPS)/views.$(views_KEY): | $(STAMPS)/gds.$(gds_KEY)
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/constraints
+	@for mode in $(call setting,modes); do grep -v '^set_driving_cell' constraints/$$mode.sdc > $(VIEWS)/constraints/$$mode.sdc; done
+	$(call run_stage,abstract,$(PNR) flow/abstract.tcl)
+	$(call run_stage,timing_model_slow,CORNER=slow FLOW_CONSTRAINTS=$(VIEWS)/constraints $(PNR) flow/timing_model.tcl)
+	$(call run_stage,timing_model_typical,CORNER=typical FLOW_CONSTRAINTS=$(VIEWS)/constraints $(PNR) flow/timing_model.tcl)
+	$(call run_stage,timing_model_fast,CORNER=fast FLOW_CONSTRAINTS=$(VIEWS)/constraints $(PNR) flow/timing_model.tcl)
+	cp $(FINAL).gds $(FINAL).v $(FINAL).spef $(VIEWS)/
+
+handoff: $(STAMPS)/views.$(views_KEY)
+
 # placed timing at the slow corner, each mode in a session of its own
 define timing_mode
 timing_$(1)_KEY := $$(call hash,$$(detail_place_KEY) $(1),flow/timing.tcl $(FLOW_COMMON))
@@ -86,7 +125,7 @@ check-floorplan: $(STAMPS)/check_floorplan.$(check_floorplan_KEY)
 
 # equivalence of the placed netlist with the RTL, run in the real folder behind
 # the build link with the inputs one folder below, as the checker requires
-EQUIV_DIR := $(realpath build)/flow/equivalence
+EQUIV_DIR := $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equivalence
 EQUIV_KEY := $(call hash,$(detail_place_KEY),scripts/remove_ports.py tools/tools.mk)
 $(STAMPS)/equivalence.$(EQUIV_KEY): | $(STAMPS)/detail_place.$(detail_place_KEY)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
@@ -96,6 +135,19 @@ $(STAMPS)/equivalence.$(EQUIV_KEY): | $(STAMPS)/detail_place.$(detail_place_KEY)
 
 equivalence: $(STAMPS)/equivalence.$(EQUIV_KEY)
 
+# feed points of the supply nets for the sign-off configuration, where the chip
+# grid lands on the block's M9 straps
+power-sources: gds
+	@SOURCE_DEF=$(FINAL).def SOURCE_PITCH=24 $(OPENROAD) scripts/power_sources.tcl | grep '^sources\.'
+
+# every stage from synthesis to GDS, then every check of the sign-off command
+SIGNOFF_JOBS ?= 4
+signoff: gds
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) check-floorplan own-checks || status=1; \
+	exit $$status
+
 # the sign-off command's early checks on the placed DEF
 early: detail_place
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/place/placed.def --out build/signoff_early
@@ -103,6 +155,11 @@ early: detail_place
 # a picture of the placed design
 picture: detail_place
 	PICTURE=runs/placed.png $(OPENROAD_VIEW) scripts/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -n 20 $(LOGS)/picture.log; exit 1; }
+
+# a picture of the routed design
+picture-routed: gds
+	PICTURE=runs/routed.png PICTURE_DEF=$(FINAL).def $(OPENROAD_VIEW) scripts/routed_picture.tcl > $(LOGS)/picture_routed.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/picture_routed.log; exit 1; }
 
 # each planted fault must stop the flow or the check with its own message
 FAULTS := $(BUILD)/faults
@@ -132,13 +189,24 @@ flow-faults: detail_place
 	  CHECK_DEF=$(FAULTS)/rotated_buffer.def $(OPENROAD) scripts/check_floorplan.tcl)
 	@echo "flow faults: 4 planted, 4 caught"
 
+route-faults: gds
+	@rm -rf $(FAULTS)/route && mkdir -p $(FAULTS)/route
+	$(call expect_failure,route/macro_without_layout,no layout for 2 cells$(comma) first fakeram_256x64,\
+	  $(KLAYOUT_PYTHON) scripts/stream_gds.py --top $(DESIGN) --tech $(call setting,layer_map) \
+	  $(addprefix --lef ,$(call setting,tech_lef) $(call setting,cell_lefs) $(call setting,macro_lefs)) \
+	  $(addprefix --gds ,$(call setting,cell_gds)) $(FINAL).def $(FAULTS)/route/macro_without_layout.gds)
+	@echo "route faults: 1 planted, 1 caught"
+
 ci-flow: synth detail_place timing check-floorplan equivalence early
 
-ci: ci-flow
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench
+ci: ci-tests ci-flow
+
+include tests/tests.mk
+include checks/checks.mk
 
 clean-flow:
 	rm -rf $(BUILD)
 
 .PHONY: synth floorplan macros pins power scan_swap global_place scan_stitch detail_place place \
-	timing timing_func timing_shift check-floorplan equivalence early picture flow-faults ci-flow ci clean-flow
+	cts cts_repair global_route detail_route eco final clock route gds handoff power-sources signoff \
+	timing timing_func timing_shift check-floorplan equivalence early picture picture-routed flow-faults route-faults ci-flow ci clean-flow

@@ -20,6 +20,35 @@ proc open_stage {stage name} {
   read_db [stage_file $stage $name]
 }
 
+# both corners, each mode in a scene of its own at each corner
+proc read_corner_views {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib [concat $::slow_libs [lmap lib $::fast_libs { expr {$lib in $::slow_libs ? [continue] : $lib} }]] {
+    read_liberty $lib
+  }
+}
+
+proc define_scenes {} {
+  foreach mode $::modes {
+    read_constraints $mode
+    define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+  }
+  set_mode [lindex $::modes 0]
+}
+
+proc open_corner_stage {stage name} {
+  read_corner_views
+  read_db [stage_file $stage $name]
+  define_scenes
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal $::signal_layers -clock $::clock_trunk_layers
+}
+
 # a name or pattern in the constraints that finds nothing stops the flow,
 # because the timer would only warn and drop that part of the constraint
 proc strict_query {command args} {
@@ -43,7 +72,7 @@ proc read_constraints {mode} {
     rename ::$command ::strict_$command
     interp alias {} ::$command {} strict_query $command
   }
-  set failed [catch {read_sdc $::constraints_dir/$mode.sdc} message]
+  set failed [catch {read_sdc -mode $mode $::constraints_dir/$mode.sdc} message]
   foreach command $queries {
     interp alias {} ::$command {}
     rename ::strict_$command ::$command
@@ -125,3 +154,41 @@ proc remove_dead_cells {} {
 }
 
 set_thread_count $threads
+
+# setup and hold of every scene, and the clock arrival at the register and
+# macro clock pins at the slow corner
+proc write_timing_summary {stage} {
+  set prefix [stage_file reports $stage]
+  set summary [open $prefix.timing.rpt w]
+  foreach mode $::modes {
+    foreach corner {slow fast} {
+      set scene ${mode}_$corner
+      puts $summary [format "%-12s setup_wns_ps %8.1f setup_tns_ps %10.1f hold_wns_ps %7.1f hold_tns_ps %9.1f" $scene \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+        [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival < 1000} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals]} {
+    puts $summary [format "insertion_ps min %.1f mean %.1f max %.1f at %d clock pins" [tcl::mathfunc::min {*}$arrivals] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+  }
+  close $summary
+  report_checks -path_delay max -group_path_count 5 -scenes func_slow -fields {slew cap fanout} -digits 1 > $prefix.setup.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $prefix.hold.rpt
+  set file [open $prefix.timing.rpt]
+  puts [read $file]
+  close $file
+}
+
+proc extract_and_read {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}

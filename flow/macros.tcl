@@ -58,6 +58,25 @@ foreach transpose [lreverse $inverse] {
   set x [expr {$x - $step}]
 }
 
+# a macro with its pins on the west edge is moved west by less than one M4
+# access step, so that the first access point lies 13 nm inside the pin's
+# outer end. With the point at that end the router found no clean access to
+# the transpose buffers' 140 pins.
+set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set steps [$grid getGridX]
+set origin [lindex $steps 0]
+set step [expr {[lindex $steps 1] - $origin}]
+set phase [expr {round($pin_access_phase * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+foreach inst [concat $banks $forward $inverse] {
+  if {[$inst getOrient] ne "R0"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set shift [expr {($x - $origin - $phase) % $step}]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x - $shift}] $y
+}
+
 # fixed from here on, with rows kept clear around every macro
 set report [open [stage_file reports macros.rpt] w]
 foreach inst [concat $banks $forward $inverse] {

@@ -76,7 +76,17 @@ foreach bank [macros_of $bank_master] {
   set bank_east [expr {max($bank_east, [microns [[$bank getBBox] xMax]])}]
 }
 set south_begin [expr {$bank_east + $macro_halo}]
-set_io_pin_constraint -pin_names [ports_in_order {s_axi_* clk rst_n axi_phase scan_*}] \
+
+# the clock enters at the west end of that stretch, the point of the south edge
+# nearest the far corners of the lanes, to keep the insertion delay short
+set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer [lindex $pin_layers_vertical 0]]]
+set positions [$grid getGridX]
+set origin [microns [lindex $positions 0]]
+set pitch [microns [expr {[lindex $positions 1] - [lindex $positions 0]}]]
+set clock_x [expr {$origin + ceil(($south_begin - $origin) / $pitch) * $pitch}]
+place_pin -pin_name clk -layer [lindex $pin_layers_vertical 0] -location [list $clock_x 0] -force_to_die_boundary
+
+set_io_pin_constraint -pin_names [ports_in_order {s_axi_* rst_n axi_phase scan_*}] \
   -region bottom:$south_begin-$die_right
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical

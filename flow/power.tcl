@@ -24,8 +24,10 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width_mesh -pitch $strap_pitch
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# V6 and V8 cuts break the deck's spacing at the default array pitch
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# V6 and V8 cuts break the deck's spacing at the default array pitch. The
+# stack from M5 to M8 keeps to four rows, because its M6 landing is as tall as
+# the array and M6 may be at most 0.64 um wide across its direction.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid with M5 over the M4 supply rails of every bank and buffer, up to the
@@ -36,7 +38,7 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $bank_mas
   -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid macros -layer M5 -width $strap_width_m5 -pitch $macro_strap_pitch -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.114 -max_rows $stack_rows
 
 pdngen
 

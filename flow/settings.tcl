@@ -20,6 +20,11 @@ foreach vt {L R} {
 }
 lappend slow_libs $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib/NLDM/fakeregfile_128x64.lib
 
+# fast corner, with the macros' typical views again
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+set typical_libs [lmap lib $slow_libs { string map {_SS_ _TT_} $lib }]
+set modes {func shift}
+
 # synthesis
 set rtl_dir [expr {[info exists ::env(FLOW_RTL)] ? $::env(FLOW_RTL) : "rtl"}]
 set rtl_files [concat $rtl_dir/rte_pkg.sv [lsearch -all -inline -not [lsort [glob $rtl_dir/*.sv]] $rtl_dir/rte_pkg.sv]]
@@ -43,6 +48,8 @@ set site_width 0.054
 set bank_master fakeram_256x64
 set transpose_master fakeregfile_128x64
 set macro_halo 2.0
+set pin_access_phase 0.013
+set abstract_macros "$bank_master|$transpose_master"
 
 # a row piece beside a macro shorter than 14 um gets no tap, so every gap
 # between a macro and the core edge or a neighbour where rows run is wider
@@ -64,6 +71,7 @@ set strap_width_mesh 1.6
 set strap_pitch_mesh 12.0
 set macro_strap_pitch 2.16
 set supply_pin_layers {M8 M9}
+set stack_rows 4
 
 # scan
 set scan_chains 16
@@ -77,3 +85,34 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
 set max_fanout 24
+
+# clock tree
+set unit_gate_pattern *.u_clock_gate.u_cell
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_buffer_delay 25.0
+set clock_wire_layer M5
+set clock_trunk_layers M5-M7
+set clock_trunk_length 25
+set clock_sink_cluster 24
+# the tree aims at four fifths of the clock slew limit, 50 ps at the registers
+set clock_max_slew 62
+set insertion_limit 350
+
+# repair after the tree
+set setup_margin 10
+set hold_margin 10
+
+# hold slack that the ECO keeps on the routed design, because the sign-off
+# extraction read hold 2.3 ps below the router's own
+set eco_hold_margin 6
+
+# routing
+set routing_adjustment 0.2
+set antenna_margin 10
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set layer_map $platform_dir/KLayout/asap7.lyt
+set cell_gds [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds]

@@ -2,19 +2,26 @@ Runs
 ====
 
 Every run of the flow that decided something has a row here and a record of
-its own. All figures are from placement at the slow corner (SS, 0.63 V, 100 C)
-with ideal clocks, 5% OCV on cells and nets, 10% on the macros, and the setup
-and hold uncertainty of the specification. They rest on the macros' typical
-views and on wire estimates from placement, so they are estimates. Overflow is
-the density overflow at which global placement stopped, because no run has
-been routed yet. Area is the standard-cell and macro area after detailed
-placement (taps, buffers and scan flops included).
+its own. The first four runs stop at placement, and their figures are at the
+slow corner (SS, 0.63 V, 100 C) with ideal clocks and wire estimates from
+placement. Routed runs give setup at the slow corner and hold at the fast one,
+the worse of the two modes, from the extraction of the routed design with the
+clock tree propagated. All runs use 5% OCV on cells and nets, 10% on the macros
+and the uncertainty of the specification. They rest on the macros' typical
+views, so their figures are estimates. Overflow is the density overflow at
+which global placement stopped for a placed run, and for a routed run the
+tracks over the adjusted global routing capacity. DRC is the count of
+violations that the detailed router left. Insertion is the latest clock
+arrival at a register or macro clock pin at the slow corner, late derate
+included. Area is the standard-cell and macro area (taps, buffers and scan
+flops included, fill left out).
 
-.. image:: placed.png
+.. image:: routed.png
 
-The picture shows the latest placement as cell density in 2 um bins, with the
-residual banks along the south edge and each lane's transpose buffers in the
-north band.
+The picture shows the routed design as cell density in 2 um bins, with the
+residual banks along the south edge, each lane's transpose buffers in the north
+band and the clock nets on M5 to M7. The clock enters at the marker on the
+south edge.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +34,7 @@ north band.
      - hold (ps)
      - overflow
      - DRC
+     - insertion (ps)
      - area (um2)
    * - `Bring-up on the port-list RTL`_
      - port list and macros only, 1,392 cells
@@ -36,6 +44,7 @@ north band.
      - -21.3
      - 0.10
      - not routed
+     - ideal
      - 4,361
    * - `First synthesis of the full RTL`_
      - all units, 67,333 cells
@@ -45,6 +54,7 @@ north band.
      - -7.4
      - not recorded
      - not routed
+     - ideal
      - not recorded
    * - `Second version of the full RTL`_
      - all units, 63,734 cells
@@ -54,6 +64,7 @@ north band.
      - -8.1
      - 0.099
      - not routed
+     - ideal
      - 14,583
    * - `Third version of the full RTL`_
      - all units, 57,472 cells
@@ -63,9 +74,43 @@ north band.
      - -7.4
      - 0.099
      - not routed
+     - ideal
      - 13,775
+   * - `Clock tree trials`_
+     - all units, count not recorded
+     - clock tree and its repair
+     - 41.6
+     - 0
+     - 10.0
+     - not recorded
+     - not routed
+     - 323.9
+     - 14,347
+   * - `First routed run`_
+     - all units, 58,473 cells
+     - GDS, first sign-off run
+     - 37.6
+     - 0
+     - 8.8
+     - 50 tracks
+     - 0
+     - 329.0
+     - 14,968
+   * - `Pin access at the inverse lane's transpose buffers`_
+     - all units, 58,629 cells
+     - GDS, second sign-off run
+     - 44.7
+     - 0
+     - 8.0
+     - 15 tracks
+     - 0
+     - 331.5
+     - 14,896
 
 .. include:: 01_bring_up.rst
 .. include:: 02_first_rtl.rst
 .. include:: 03_second_rtl.rst
 .. include:: 04_third_rtl.rst
+.. include:: 05_clock_tree.rst
+.. include:: 06_first_route.rst
+.. include:: 07_pin_access.rst

@@ -1,10 +1,13 @@
 include = "signoff/bullhead_rte.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/bullhead_rte.v"
-def = "build/flow/final/bullhead_rte.def"
-gds = "build/flow/final/bullhead_rte.gds"
+synth = "$build/synth/bullhead_rte.v"
+def = "$build/final/bullhead_rte.def"
+gds = "$build/final/bullhead_rte.gds"
 
 [[mode]]
 name = "func"
@@ -21,3 +24,45 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop is swapped for its scan twin after the floorplan and stitched into 16 chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[42]", "desc_data[43]", "desc_data[44]", "desc_data[45]", "desc_data[46]", "desc_data[47]",
+         "desc_data[48]", "desc_data[49]", "desc_data[5*]", "desc_data[6*]"]
+reason = "descriptor bits 63:42 are reserved and ignored (Bullhead-RTE interface, CU descriptor)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are at word addresses, and address bits 1:0 are ignored (Bullhead-RTE interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]",
+         "s_axi_wdata[1*]", "s_axi_wdata[2*]", "s_axi_wdata[3*]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the only writable bits are CONTROL bit 0 and ERROR bits 3:0, so write data above bit 3 and the strobes of bytes 1 to 3 change nothing (Bullhead-RTE interface, Registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["cost_data[54]", "cost_data[55]", "cost_data[56]", "cost_data[57]", "cost_data[58]", "cost_data[59]", "cost_data[6*]"]
+reason = "cost record bits 63:54 are zero (Bullhead-RTE interface, Cost records)"
+
+[power]
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
+
+# 4 mW is asked for each bank, and its Liberty gives 2.82 mW at full activity
+# (1.345 pJ on each clock edge at 1 GHz and 0.13 mW of leakage). The transpose
+# buffers' Liberty exceeds their 3 mW, so they get nothing.
+macro_mw.fakeram_256x64 = 1.18
+
+# from make power-sources
+sources.VDD = [["M9", 189.080, 13.071], ["M9", 189.080, 37.071], ["M9", 189.080, 61.071], ["M9", 189.080, 85.071], ["M9", 189.080, 109.071], ["M9", 177.080, 13.071], ["M9", 177.080, 37.071], ["M9", 177.080, 61.071], ["M9", 177.080, 85.071], ["M9", 177.080, 109.071], ["M9", 165.080, 13.071], ["M9", 165.080, 37.071], ["M9", 165.080, 61.071], ["M9", 165.080, 85.071], ["M9", 165.080, 109.071], ["M9", 153.080, 13.071], ["M9", 153.080, 37.071], ["M9", 153.080, 61.071], ["M9", 153.080, 85.071], ["M9", 153.080, 109.071], ["M9", 141.080, 13.071], ["M9", 141.080, 37.071], ["M9", 141.080, 61.071], ["M9", 141.080, 85.071], ["M9", 141.080, 109.071], ["M9", 129.080, 13.071], ["M9", 129.080, 37.071], ["M9", 129.080, 61.071], ["M9", 129.080, 85.071], ["M9", 129.080, 109.071], ["M9", 117.080, 13.071], ["M9", 117.080, 37.071], ["M9", 117.080, 61.071], ["M9", 117.080, 85.071], ["M9", 117.080, 109.071], ["M9", 105.080, 13.071], ["M9", 105.080, 37.071], ["M9", 105.080, 61.071], ["M9", 105.080, 85.071], ["M9", 105.080, 109.071], ["M9", 93.080, 13.071], ["M9", 93.080, 37.071], ["M9", 93.080, 61.071], ["M9", 93.080, 85.071], ["M9", 93.080, 109.071], ["M9", 81.080, 13.071], ["M9", 81.080, 37.071], ["M9", 81.080, 61.071], ["M9", 81.080, 85.071], ["M9", 81.080, 109.071], ["M9", 69.080, 13.071], ["M9", 69.080, 37.071], ["M9", 69.080, 61.071], ["M9", 69.080, 85.071], ["M9", 69.080, 109.071], ["M9", 57.080, 13.071], ["M9", 57.080, 37.071], ["M9", 57.080, 61.071], ["M9", 57.080, 85.071], ["M9", 57.080, 109.071], ["M9", 45.080, 13.071], ["M9", 45.080, 37.071], ["M9", 45.080, 61.071], ["M9", 45.080, 85.071], ["M9", 45.080, 109.071], ["M9", 33.080, 13.071], ["M9", 33.080, 37.071], ["M9", 33.080, 61.071], ["M9", 33.080, 85.071], ["M9", 33.080, 109.071], ["M9", 21.080, 13.071], ["M9", 21.080, 37.071], ["M9", 21.080, 61.071], ["M9", 21.080, 85.071], ["M9", 21.080, 109.071], ["M9", 9.080, 13.071], ["M9", 9.080, 37.071], ["M9", 9.080, 61.071], ["M9", 9.080, 85.071], ["M9", 9.080, 109.071]]
+sources.VSS = [["M9", 195.080, 13.071], ["M9", 195.080, 37.071], ["M9", 195.080, 61.071], ["M9", 195.080, 85.071], ["M9", 195.080, 109.071], ["M9", 183.080, 13.071], ["M9", 183.080, 37.071], ["M9", 183.080, 61.071], ["M9", 183.080, 85.071], ["M9", 183.080, 109.071], ["M9", 171.080, 13.071], ["M9", 171.080, 37.071], ["M9", 171.080, 61.071], ["M9", 171.080, 85.071], ["M9", 171.080, 109.071], ["M9", 159.080, 13.071], ["M9", 159.080, 37.071], ["M9", 159.080, 61.071], ["M9", 159.080, 85.071], ["M9", 159.080, 109.071], ["M9", 147.080, 13.071], ["M9", 147.080, 37.071], ["M9", 147.080, 61.071], ["M9", 147.080, 85.071], ["M9", 147.080, 109.071], ["M9", 135.080, 13.071], ["M9", 135.080, 37.071], ["M9", 135.080, 61.071], ["M9", 135.080, 85.071], ["M9", 135.080, 109.071], ["M9", 123.080, 13.071], ["M9", 123.080, 37.071], ["M9", 123.080, 61.071], ["M9", 123.080, 85.071], ["M9", 123.080, 109.071], ["M9", 111.080, 13.071], ["M9", 111.080, 37.071], ["M9", 111.080, 61.071], ["M9", 111.080, 85.071], ["M9", 111.080, 109.071], ["M9", 99.080, 13.071], ["M9", 99.080, 37.071], ["M9", 99.080, 61.071], ["M9", 99.080, 85.071], ["M9", 99.080, 109.071], ["M9", 87.080, 13.071], ["M9", 87.080, 37.071], ["M9", 87.080, 61.071], ["M9", 87.080, 85.071], ["M9", 87.080, 109.071], ["M9", 75.080, 13.071], ["M9", 75.080, 37.071], ["M9", 75.080, 61.071], ["M9", 75.080, 85.071], ["M9", 75.080, 109.071], ["M9", 63.080, 13.071], ["M9", 63.080, 37.071], ["M9", 63.080, 61.071], ["M9", 63.080, 85.071], ["M9", 63.080, 109.071], ["M9", 51.080, 13.071], ["M9", 51.080, 37.071], ["M9", 51.080, 61.071], ["M9", 51.080, 85.071], ["M9", 51.080, 109.071], ["M9", 39.080, 13.071], ["M9", 39.080, 37.071], ["M9", 39.080, 61.071], ["M9", 39.080, 85.071], ["M9", 39.080, 109.071], ["M9", 27.080, 13.071], ["M9", 27.080, 37.071], ["M9", 27.080, 61.071], ["M9", 27.080, 85.071], ["M9", 27.080, 109.071], ["M9", 15.080, 13.071], ["M9", 15.080, 37.071], ["M9", 15.080, 61.071], ["M9", 15.080, 85.071], ["M9", 15.080, 109.071], ["M9", 3.080, 13.071], ["M9", 3.080, 37.071], ["M9", 3.080, 61.071], ["M9", 3.080, 85.071], ["M9", 3.080, 109.071]]
