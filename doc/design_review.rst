@@ -1,7 +1,7 @@
 Bullhead-RTE design review
 ==========================
 
-The plan was reviewed twice against the requirements alone, by working concrete cases through it. The table keeps each fault that was shown with its failing case, the fix now in the specification or the interface, and the test or run that covers it. A finding stays open until that test or run shows it handled; the status column says where it stands.
+The plan was reviewed twice against the requirements alone, by working concrete cases through it. The table keeps each fault that was shown with its failing case, the fix now in the specification or the interface, and the test or run that covers it. A finding stays open until that test or run shows it handled; the status column says where it stands and which run shows it.
 
 First review
 ------------
@@ -21,67 +21,67 @@ First review
      - high
      - Four CU slots over the full bank depth, a 16-region scoreboard, and a second pass that starts in the cycle after the first.
      - bench run ``workload`` with a 64-cycle quantizer round trip, goal ``lane_cycles_8x8_scaled``
-     - open
+     - closed: ``lane_cycles_8x8`` 64 in run ``workload``
    * - R2
      - A 32x32 region in the inverse lane's second pass (2,048 cycles without taking a dequantized beat) while the forward lane sends a 16x16. A quantizer with less than 16 beats of buffering drops ``coef_ready``; one shared stall freezes the inverse lane too, and both lanes stop for good.
      - high
      - No lane-wide stall. Each lane starts a round only when its own input is there and its own output has a credit, so a lane waits for nothing of the other.
-     - bench run ``stalls`` (quantizer whose ``coef_ready`` depends on its output being taken, long dequantized-side stalls, watchdog)
-     - open
+     - bench run ``quantizer`` (a quantizer whose ``coef_ready`` depends on its output being taken, long dequantized-side stalls, a 32x32 region followed by a 16x16, watchdog)
+     - closed: run ``quantizer`` passes
    * - R3
      - ``rec_ready`` low for 64 cycles during a stream of 8x8 regions: 16 beats reach an output that holds one or two and are overwritten. ``cost_ready`` low loses records the same way.
      - high
      - Result credits from ``rte_recon_out`` (four entries of 16 samples) and ``rte_coef_out``, a four-entry cost queue that holds back the distortion unit and through it the inverse lane's credits, and skid buffers at every output.
-     - bench run ``stalls`` (random and long low phases on every ready, checked beat by beat)
-     - open
+     - bench run ``backpressure`` (random and long low phases on every ready, checked beat by beat)
+     - closed: run ``backpressure`` passes
    * - R4
      - Power-up from a random state. A unit gate's latch holds a random 0, the unit's busy bit resets to 0 on the first edge and the gate never opens, so the unit keeps random valid bits.
      - high
      - Every unit gate's enable includes the registered ``reset_active``; a least reset length of 16 cycles; ``axi_phase`` keeps toggling through the AXI reset and its register has no reset.
-     - sign-off gate simulation from random starts, the four-state reset check, bench runs ``reset_core`` and ``reset_axi``
-     - open
+     - sign-off gate simulation from random starts, the four-state reset check, bench runs ``core_reset`` and ``axi_reset``
+     - closed: sign-off ``gatesim`` (24 runs), the four-state reset check and both reset runs pass
    * - R5
      - At 12 MAC columns a 4x4 pass takes two rounds and the last 4x4 sample comes in cycle 27; an 8x8 takes 86 cycles (64.5 scaled). At 20 columns an 8x8 takes 52 cycles (65 scaled).
      - high
      - ``MAC_COLUMNS`` is 16; a cell count off the estimate corrects the planned size.
      - goals ``lane_cycles_8x8_scaled`` and ``bench_inverse_4x4_latency``
-     - open
+     - closed: both goals pass in the full sign-off run
    * - R6
      - A transpose buffer rotated by 90 degrees: its M4 supply rails run north to south, parallel to the M5 macro grid, which crosses none of them.
      - high
      - Transpose buffers stay unrotated (R0 or MY), pin edge towards the lane's logic.
      - floorplan check (macro orientation), sign-off ``grid``
-     - open
+     - closed: floorplan check and sign-off ``grid`` pass
    * - R7
      - An ISP CU waits about 200 cycles for its second sub-partition while another CU's residual flows; without a tag the intake can't tell whose beats arrive.
      - medium
      - ``res_tag``, ``res_region`` and ``res_last`` on the residual stream; the scoreboard marks arrival per region.
      - bench run ``interleave``
-     - open
+     - closed: run ``interleave`` passes
    * - R8
      - A VVC 8x8 CU with four ISP parts needs 8x2 regions and a 2-point transform, which the table lacks; no runnable region is recorded and the slot is never freed.
      - medium
      - ``rte_desc_in`` checks every descriptor; an unsupported one gets an error record and its residual is dropped up to ``res_last``.
      - bench run ``errors``
-     - open
+     - closed: run ``errors`` passes
    * - R9
      - Two stacked columns of two banks stand 86 um tall with halos in a 122 um core and reach 47 um into the lane band.
      - medium
      - One row of four banks along the south-west edge, mirrored in pairs about shared channels, in a south band of about 45 um.
      - first placement run record (legalization displacement, local density)
-     - open
+     - closed: placement record of the first full RTL, sign-off ``placement`` passes
    * - R10
      - With SDFH scan flops (clock-to-QN 125 ps, setup 37 ps in RVT at SS) and about 30 ps of clock OCV, a stage has about 735 ps of logic in RVT and 778 ps in LVT, not 820.
      - medium
      - Stages sized to those figures; the specification states the flop Vt.
      - placed timing at the slow corner, trial netlist
-     - open
+     - closed: sign-off setup slack +51.6 ps at SS
    * - R11
      - The kit's Liberty charges each transpose buffer 1.345 pJ per edge on both clock pins, about 5.4 mW at 1 GHz against the stated 3 mW, and sign-off adds its macro power on top of Liberty power.
      - low
      - IR analysis adds only the shortfall where a macro's Liberty power is below the stated figure; the grid around the buffers is sized for 5.4 mW.
      - sign-off ``ir`` and its run record
-     - open
+     - closed: sign-off ``ir`` 2.0%
 
 Second review
 -------------
@@ -100,29 +100,29 @@ Second review
      - Both lanes empty, and a quantizer that raises ``coef_ready`` only after it sees ``coef_valid``. A lane frozen by the registered ready never produces the beat that would raise it, and the engine hangs; ``rec_ready`` does the same to the inverse lane. Missing input or issue, taken as a stall, also keeps an ISP region's last results in the pipeline while the next region waits for them.
      - high
      - A lane never freezes. Missing input and missing credit only delay the start of a round, and results in the pipeline always drain into the output buffers, whose credits were taken when their round started.
-     - bench run ``stalls`` (a quantizer that raises ``coef_ready`` only on ``coef_valid``, prediction that sends the next ISP region only after the reconstruction)
-     - open
+     - bench runs ``quantizer`` (coupled quantizer) and ``interleave`` (prediction that sends the next ISP region only after its reconstruction)
+     - closed: runs ``quantizer`` and ``interleave`` pass
    * - S2
      - An unsupported four-part ISP 8x8 CU: prediction sends region 0 and waits for a reconstruction that never comes. If the last-beat flag marked a region's end, an unsupported derived-tree CU's later regions would arrive for a freed slot and could land in the next CU.
      - medium
      - ``res_last`` marks the CU's last beat. The error record is queued when the descriptor is accepted, prediction ends every CU with a ``res_last`` beat (a single closing beat for a rejected CU), and the tag is free only after both the error record and that beat.
      - bench run ``errors``
-     - open
+     - closed: run ``errors`` passes
    * - S3
      - A reset term in the AXI clock gate's enable: ``rst_n`` alone during an AXI read makes ``axi_clk`` run at 1 GHz, the slave drops ``RVALID`` before the master's next edge and the response is lost.
      - high
      - ``u_axi_clock_gate`` is enabled by the registered ``axi_phase`` alone (``scan_en`` at its test pin); the least AXI reset length is counted in ``axi_clk`` cycles.
-     - bench runs ``reset_core`` (AXI reads across ``rst_n``) and ``reset_axi``
-     - open
+     - bench runs ``core_reset`` (AXI traffic across ``rst_n``) and ``axi_reset``
+     - closed: runs ``core_reset`` and ``axi_reset`` pass
    * - S4
      - Four slots hold ISP CUs waiting for region 1, and prediction offers a fifth CU's first residual beat before its descriptor is taken. The beat blocks the residual port and the four region 1 residuals behind it.
      - high
      - Interface rule: a CU's first residual beat only after its descriptor has been accepted, and a descriptor only with a free tag.
      - bench assertions on its own stimulus, bench run ``interleave``
-     - open
+     - closed: bench assertions hold in every run
    * - S5
      - The integrator drives ``axi_phase`` high at the edges where its 500 MHz clock rises; with the register before the gate, ``axi_clk`` then rises half a period away from the master's clock.
      - high
      - The interface states that ``axi_phase`` is high in the ``clk`` cycle that begins at a rising edge of the 500 MHz clock, so that ``axi_clk`` rises with the next rising edge.
      - bench: the AXI4-Lite master runs on the bench's own 500 MHz clock and checks the response cycle of every access
-     - open
+     - closed: every AXI response checked in runs ``registers`` and ``axi_reset``

@@ -282,6 +282,11 @@ Scan
 
 Every flop is a scan flop (ASAP7 SDFH) on one of 16 chains whose lengths differ by one flop at most. Flops are swapped after the floorplan and stitched by location after the first global placement. ``scan_en`` is buffered as a tree. The scan ports stand in the RTL from the start, with ``scan_out`` tied low until the chains are stitched.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0bfc62c``, the netlist that the first full sign-off passed. The outline follows from 54% utilization of its synthesized cells and the macros: a core of 195.3 x 122.0 um in a die of 197.4 x 124.2 um. A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
+
 Sizes and margins
 -----------------
 
@@ -296,7 +301,7 @@ Port budgets. Input and output delays are counted from the mean clock arrival at
 Floorplan
 ---------
 
-The outline is a 1.6:1 rectangle with the long edges north and south. At 50,000 cells the standard cells are estimated at 9,000 um2, and the eight macros occupy 3,930 um2. At 54% utilization the core is then about 24,000 um2, or 196 x 122 um. The outline is fixed at RTL freeze from the measured cell area.
+The outline is a 1.6:1 rectangle with the long edges north and south. The frozen netlist has about 8,850 um2 of standard cells after synthesis, and the eight macros occupy 3,930 um2. At 54% utilization the core is then 23,830 um2, or 195.3 x 122.0 um, in a die of 197.4 x 124.2 um. The outline was fixed at RTL freeze from this measured area (RTL freeze, above). Taps, the clock tree, scan and timing repair bring the routed design to 63% of the core.
 
 ::
 
