@@ -125,7 +125,7 @@ check-floorplan: $(STAMPS)/check_floorplan.$(check_floorplan_KEY)
 
 # equivalence of the placed netlist with the RTL, run in the real folder behind
 # the build link with the inputs one folder below, as the checker requires
-EQUIV_DIR := $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equivalence
+EQUIV_DIR := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equivalence
 EQUIV_KEY := $(call hash,$(detail_place_KEY),scripts/remove_ports.py tools/tools.mk)
 $(STAMPS)/equivalence.$(EQUIV_KEY): | $(STAMPS)/detail_place.$(detail_place_KEY)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
