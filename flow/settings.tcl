@@ -98,19 +98,18 @@ set clock_trunk_length 25
 set clock_sink_cluster 24
 # the tree aims at four fifths of the clock slew limit, 50 ps at the registers
 set clock_max_slew 62
-set insertion_limit 350
 
 # repair after the tree
 set setup_margin 10
 set hold_margin 10
 
-# hold slack that the ECO keeps on the routed design, because the sign-off
-# extraction read hold 2.3 ps below the router's own
-set eco_hold_margin 6
-
 # routing
 set routing_adjustment 0.2
 set antenna_margin 10
+
+# hold slack that the ECO keeps on the routed design, because the sign-off
+# extraction read hold 2.3 ps below the router's own
+set eco_hold_margin 6
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

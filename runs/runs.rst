@@ -106,6 +106,16 @@ south edge.
      - 0
      - 331.5
      - 14,896
+   * - `Sign-off from a clean build`_
+     - all units, 58,629 cells
+     - GDS, ECO, sign-off from a clean build
+     - 58.1
+     - 0
+     - 10.7
+     - 18 tracks
+     - 0
+     - 332.7
+     - 15,024
 
 .. include:: 01_bring_up.rst
 .. include:: 02_first_rtl.rst
@@ -114,3 +124,4 @@ south edge.
 .. include:: 05_clock_tree.rst
 .. include:: 06_first_route.rst
 .. include:: 07_pin_access.rst
+.. include:: 08_clean_signoff.rst
