@@ -6,23 +6,23 @@ Bullhead-RTE is the residual tiling and transform engine of a VVC/AVS3 transcode
 
 ## Targets
 
-Figures are from the full sign-off run recorded in `runs/signoff.csv` (run 2 in [runs/runs.rst](runs/runs.rst)), which gave SIGNOFF PASS on the RTL, bench and constraints of commit `dd4c546`, with the flow scripts and sign-off configuration as they stood before that commit's last clock-tree, placement and ECO edits (see Status). The project's own checks ran on the same layout.
+Figures are from `make signoff` on a clean build of commit `3462181` (the landed flow and the RTL frozen at `0bfc62c`), which gave SIGNOFF PASS with 29 checks passed; the project's own checks ran on the same layout and passed. The run is recorded in [runs/08_clean_signoff.rst](runs/08_clean_signoff.rst).
 
 | target | limit | measured | measured by |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +51.6 ps worst slack | sign-off `slack` |
-| hold at FF (and SS, TT), 10 ps uncertainty | no negative slack | +5.7 ps worst slack | sign-off `slack` |
-| `shift` mode at 100 MHz | no negative slack | +5.5 ns setup, +5.7 ps hold | sign-off `slack` |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +63.6 ps worst slack | sign-off `slack` |
+| hold at FF (and SS, TT), 10 ps uncertainty | no negative slack | +10.5 ps worst slack | sign-off `slack` |
+| `shift` mode at 100 MHz | no negative slack | +5.5 ns setup, +10.5 ps hold | sign-off `slack` |
 | port budgets (400, 450, 500 ps; AXI4-Lite 1.1 ns) | from the mean clock arrival | met, port skew 22 ps | sign-off `sdc`, `clocks` |
-| core clock insertion delay | at most 350 ps | 316.7 ps mean, 331.6 ps worst at flops; 329.7 ps worst at macro pins | own check `insertion-delay` |
+| core clock insertion delay | at most 350 ps | 310.1 ps mean, 329.5 ps worst at flops; 332.8 ps worst at macro pins | own check `insertion-delay` |
 | SLVT share | at most 28% of cells | 0% | own check `slvt-share` |
-| standard-cell idle power | at most 15% of full load | 4.8% (1.55 of 32.16 mW) | own check `idle-power` |
+| standard-cell idle power | at most 15% of full load | 4.2% (1.36 of 32.33 mW) | own check `idle-power` |
 | static IR drop | at most 3% per rail | 2.0% | sign-off `ir` |
 | 8x8 throughput, scaled to 16 columns | at most 64 cycles | 64 | goal `lane_cycles_8x8_scaled` |
 | 4x4 inverse latency | at most 20 cycles | 20 | goal `bench_inverse_4x4_latency` |
 | DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | sign-off `drc`, `lvs` |
 | outline | 1.6:1 at 54% starting utilization | 197.4 x 124.2 um die (1.59:1), 53.9% at the floorplan | sign-off `placement`, flow report |
-| size | about 50,000 cells planned | 58,621 synthesized, 69,874 placed with buffers and the clock tree | sign-off `size`, `placement` |
+| size | about 50,000 cells planned | 58,621 synthesized, 70,683 placed with buffers and the clock tree | sign-off `size`, `placement` |
 | coverage | 90% of lines and branches | 100% lines, 99.8% branches | sign-off `coverage` |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | sign-off `mutants` |
 | scan | 16 chains, lengths within one | 16 chains of 772 flops, shifted end to end | own check `scan-shift` |
@@ -30,7 +30,7 @@ Figures are from the full sign-off run recorded in `runs/signoff.csv` (run 2 in 
 
 ## Status
 
-A full sign-off run of the frozen RTL gave SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels and faults have nothing to judge on this block), and every project check passed on its layout, so `signoff/pending` has no rows. That run used an earlier state of the flow, so the landed commit is not yet signed off by a run of its own (see Open).
+The block signs off: `make signoff` from a clean build of the landed flow gave SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults have nothing to judge on this block), and every project check passed on its layout, so `signoff/pending` has no rows.
 
 RTL freeze is declared at commit `0bfc62c`: from then on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
@@ -44,7 +44,6 @@ Closed:
 
 Open:
 
-- The flow scripts were changed after the recorded sign-off run (the clock tree's slew aim, a hold margin in the ECO stage, and the `scan_en` buffer tree built during placement repair). A `make signoff` from a clean build of commit `dd4c546` was started at the end of the session and had passed through GDS (setup +58.1 ps, hold +10.7 ps after the ECO, by the flow's own extraction, in [runs/08_clean_signoff.rst](runs/08_clean_signoff.rst)), but its sign-off run did not finish, so the landed flow has not itself been signed off.
 - The outline (197.4 x 124.2 um die, from 54% utilization of the frozen netlist) is not yet a locked goal.
 - The hand-off views are built by `make handoff` but not compared against committed views.
 
