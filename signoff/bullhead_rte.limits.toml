@@ -107,3 +107,13 @@ max = 64.0
 [[goal]]
 figure = "bench_inverse_4x4_latency"
 max = 20
+
+# outline fixed at rtl freeze, 197.424 x 124.2 um
+[[goal]]
+figure = "die_area_um2"
+max = 24521
+
+# 4x4 inverse latency of the uncontended regions within the sustained workload
+[[goal]]
+figure = "bench_workload_4x4_latency"
+max = 20
