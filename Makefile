@@ -150,7 +150,7 @@ signoff: gds
 
 # the sign-off command's early checks on the placed DEF
 early: detail_place
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/place/placed.def --out build/signoff_early
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff_early
 
 # a picture of the placed design
 picture: detail_place

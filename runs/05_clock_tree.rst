@@ -1,15 +1,16 @@
 Clock tree trials
 -----------------
 
-The tree was tried on the placed third RTL before any routing, at the slow
-corner with placement estimates and the clock wires priced as M5.
+The tree was tried on a placed working copy of the full RTL before any
+routing, at the slow corner with placement estimates and the clock wires
+priced as M5.
 
 The five unit gates (``u_fwd_lane``, ``u_inv_lane``, ``u_coef_table``,
 ``u_distortion`` and ``u_residual_banks``, found by the pattern
 ``*.u_clock_gate.u_cell``) are moved into a column of rows beside the clock
-port before the tree is built. The tree then reaches them 78 ps after the port,
-and everything that a parked unit clocks, its trunk included, sits behind its
-gate. The 12 clock pins of the eight macros are taken off the clock nets
+port before the tree is built. The tree then reaches them about 80 ps after
+the port, and everything that a parked unit clocks, its trunk included, sits
+behind its gate. The 12 clock pins of the eight macros are taken off the clock nets
 before the tree is built and hung on the register tree afterwards.
 
 The first way of hanging a macro fed its own buffer from the input of the

@@ -4,7 +4,7 @@ Pin access at the inverse lane's transpose buffers
 The next RTL (58,629 cells, 12,352 registers, 12,704 um2) gave a floorplan of
 197.4 x 124.2 um, and the power grid now had stacks of four rows from M5 to
 M8. Timing closed as before, but detailed routing stopped with 561
-violations, up from 213 in its fifth pass, and the router gave up:
+violations after it had been down to 213, and the router gave up:
 
 ::
 
@@ -26,11 +26,11 @@ of each buffer's edge and their wires ran along the pins. That left 479.
 The access points that the router takes on M4 lie on a 36 nm step. In the
 forward lane's buffers and in the banks, which route clean, the first point
 lies 17 nm or more inside the pin's outer end. In the two failing buffers it
-lay 1 and 5 nm inside, at the very end of the pin. Every macro placed in R0 is now moved
-west by less than one step (22 and 18 nm for the two buffers), so that the
-first point lies 13 nm inside. Detailed routing then closed in its seventh
-pass with no violation. The tie placement stays, because it shortens 256 nets
-along the busiest edge.
+lay 1 and 5 nm inside, at the very end of the pin. Every macro placed in R0
+is now moved west by less than one step (22 and 18 nm for the two buffers),
+so that the first point lies 13 nm inside. Detailed routing then closed in
+its seventh pass with no violation. The tie placement stays, because it
+shortens 256 nets along the busiest edge.
 
 .. list-table::
    :header-rows: 1

@@ -47,9 +47,9 @@ more setup slack after routing than the previous build.
    * - GDS
      - 11
 
-The flow took 4 min 26 s on 4 threads. Before the change to detailed
-placement, two builds of the same sources in different folders had given the
-same figures to the last digit.
+The flow took 4 min 26 s on 4 threads. Two more builds of the same sources,
+in other folders, wrote the same DEF byte for byte. The GDS is now streamed
+without a time stamp, so that it repeats as well.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +78,46 @@ same figures to the last digit.
 Global routing ended with 18 tracks over the adjusted capacity, all on edges
 with free tracks. The routed design has 410,302 um of wire and 15,024 um2 of
 cells and macros (63% of the core).
+
+The sign-off command passed every check that applies (SIGNOFF PASS, 29
+checks, record included, in 52 minutes on 4 jobs), and so did the floorplan
+check and the project's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow corner
+     - 63.6 ps
+   * - hold slack, fast corner
+     - 10.5 ps
+   * - clock latency, mean at the slow corner
+     - 286 ps
+   * - insertion delay at the slow corner, worst register or macro pin
+     - 332.8 ps
+   * - clock skew
+     - 33.5 ps
+   * - clock slew at the typical corner
+     - 29.8 ps
+   * - IR drop
+     - 2.00%
+   * - power, busy window
+     - 68.4 mW (36.4 mW in the macros, 9.4 mW in the clock)
+   * - standard-cell power parked, against busy
+     - 4.2%
+   * - SLVT share
+     - 0%
+   * - scan shift
+     - 16 chains of 772 flops
+   * - DRC markers outside the stock rules
+     - 0
+
+Sign-off read hold 0.2 ps below the ECO's own extraction in this run. The
+parked window leaves 1.4 mW of the 32.3 mW that the standard cells take while
+busy, because the unit gates beside the clock root stop the lanes, the table,
+the distortion unit and the residual path with their trunks.
+
+Not checked in this run: the macros' power and timing beyond their typical
+Liberty views, which are estimates, and flat timing against a chip-level
+clock.

@@ -53,7 +53,10 @@ def main():
     if missing:
         sys.exit(f"stream_gds: no layout for {len(missing)} cells, first {', '.join(missing[:5])}")
 
-    layout.write(args.out)
+    # no time stamp, so that the same database always streams to the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"stream_gds: {args.out}, {top.child_instances()} instances of {len(placed)} cells")
 
 
