@@ -27,10 +27,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set unit_area $unit [expr {[dict exists $unit_area $unit] ? [dict get $unit_area $unit] + $area : $area}]
 }
 
-# core from the target utilization, 1.6 wide for every 1 high
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-
 # the macro plan sets a least height and width: banks in the south band,
 # transpose buffers side by side in the north band
 set bank [lindex [macros_of $bank_master] 0]
@@ -43,19 +39,19 @@ set least_height [expr {$bank_height + $transpose_height + 4 * $macro_halo + 2 *
 set bank_row [expr {$edge_gap + 4 * $bank_width + 2 * $bank_channel + 2 * $macro_halo}]
 set transpose_row [expr {2 * ($edge_gap + 2 * $transpose_width + $transpose_channel)}]
 set least_width [expr {max($bank_row, $transpose_row) + 2 * $edge_gap}]
-set least_width [expr {max($least_width, $least_height * $aspect_ratio)}]
-if {$core_height * $aspect_ratio < $least_width} {
-  puts "floorplan: utilization target gives a core too small for the macro plan, using the least outline"
-  set core_height [expr {$least_width / $aspect_ratio}]
+
+# fixed outline, core on whole rows and sites
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6
+    || abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+  error "floorplan: core $core_width x $core_height um is not a whole number of rows and sites"
+}
+if {$core_width < $least_width || $core_height < $least_height} {
+  error [format "floorplan: core %.2f x %.2f um is smaller than the macro plan's %.2f x %.2f um" \
+    $core_width $core_height $least_width $least_height]
 }
 
-set rows [expr {int(ceil($core_height / $row_height / 2.0)) * 2}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_height * $aspect_ratio / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

@@ -36,9 +36,10 @@ set synth_dont_use [concat $crowded_cells $no_scan_twin SDF*]
 set dont_use_cells [concat $crowded_cells $no_scan_twin ICG*]
 set constraints_dir [expr {[info exists ::env(FLOW_CONSTRAINTS)] ? $::env(FLOW_CONSTRAINTS) : "constraints"}]
 
-# floorplan
-set core_utilization 0.54
-set aspect_ratio 1.6
+# floorplan: the outline fixed at RTL freeze, from 54% utilization of the
+# frozen netlist at 1.6 wide for 1 high
+set die_width 197.424
+set die_height 124.2
 set core_margin 1.08
 set site asap7sc7p5t
 set row_height 0.270

@@ -35,13 +35,23 @@ proc um {value} {
 }
 
 # the flow's settings against the targets
-check "utilization target 54%" [expr {abs($core_utilization - 0.54) < 1e-6}] $core_utilization
-check "aspect ratio target 1.6" [expr {abs($aspect_ratio - 1.6) < 1e-6}] $aspect_ratio
+check "outline in the settings 197.424 x 124.2 um" [expr {$die_width == 197.424 && $die_height == 124.2}] \
+  "$die_width x $die_height um"
 check "signal layers M2 to M7" [expr {$signal_layers eq "M2-M7"}] $signal_layers
 check "16 scan chains" [expr {$scan_chains == 16}] $scan_chains
 check "supply pins on M8 and M9" [expr {$supply_pin_layers eq {M8 M9}}] $supply_pin_layers
 
-# outline
+# outline fixed at RTL freeze
+set die [$block getDieArea]
+set die_width [expr {[um [$die xMax]] - [um [$die xMin]]}]
+set die_height [expr {[um [$die yMax]] - [um [$die yMin]]}]
+check "die 197.424 x 124.2 um" [expr {abs($die_width - 197.424) < 1e-6 && abs($die_height - 124.2) < 1e-6}] \
+  [format "%.3f x %.3f um" $die_width $die_height]
+check "die area at most 24,521 um2" [expr {$die_width * $die_height <= 24521}] \
+  [format "%.1f um2" [expr {$die_width * $die_height}]]
+check "die 1.6 wide for 1 high within 1%, long edges north and south" \
+  [expr {abs($die_width / $die_height - 1.6) < 0.016}] [format "%.3f" [expr {$die_width / $die_height}]]
+
 set core [$block getCoreArea]
 set core_left [um [$core xMin]]
 set core_right [um [$core xMax]]
