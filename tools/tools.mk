@@ -7,25 +7,24 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 
 # equivalence of a netlist ($(2), in folder $(1)) with the RTL ($(3)), from a job
 # file. scan_out is taken off both sides and scan_en held at 0. The block has two
-# clocks, so glitches on clocks and resets are not looked for. An x that the RTL
-# leaves open (a read past the end of an array) may take any value, but only
-# where the reference lists one.
+# clocks, so glitches on clocks and resets are not looked for. Every value of the
+# RTL must match, so a reference that lists an x, an undriven net or a full or
+# parallel case stops the check before it runs.
 EQUIV := eqcheck --config job.yaml
 define EQUIV_JOB
 	cp -r $(BUILD)/synth/hints $(1)/in/hints
 	gatesyn ref --top $(DESIGN) --threads $(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	  --findings $(1)/in/reference.v.findings -o $(1)/in/reference.v $(3) > $(LOGS)/reference.log 2>&1
-	@golden_x=free; \
-	if grep -Eq '^(x|undriven|full_case|parallel_case) ' $(1)/in/reference.v.findings; then \
-	  golden_x=dont_care; echo "equivalence: the RTL leaves values open, golden_x is dont_care"; fi; \
-	{ echo "input_paths:"; \
+	@if grep -E '^(x|undriven|full_case|parallel_case) ' $(1)/in/reference.v.findings; then \
+	  echo "equivalence: the RTL leaves the values above open"; exit 1; fi
+	@{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['$(2)', 'in/reference.v.boxes']"; \
 	  echo "verilog_design1_top: '$(DESIGN)'"; \
 	  echo "verilog_design2_top: '$(DESIGN)'"; \
 	  echo "liberty_files: [$(subst $() ,$(comma) ,$(strip $(SLOW_LIBS)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: $$golden_x"; \
+	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "control_rule: off"; \
