@@ -1,7 +1,7 @@
 Bullhead-RTE specification
 ==========================
 
-Bullhead-RTE is the residual tiling and transform engine of the VVC/AVS3 transcoder. The transcoder has eight encoder cores with two engines each, and this block is one engine. It takes a CU of up to 32x32 with its descriptor from the mode-decision loop, tiles it into transform regions, runs the forward transform towards the quantizer and the inverse transform on the dequantized result, and returns the reconstructed residual and a rate-distortion cost for every region. It is hardened as one flat block, ``bullhead_rte``, in ASAP7 at 1.0 GHz, with about 50,000 placed cells and eight SRAM macros.
+Bullhead-RTE is the residual tiling and transform engine of the VVC/AVS3 transcoder. The transcoder has eight encoder cores with two engines each, and this block is one engine. It takes a CU of up to 32x32 with its descriptor from the mode-decision loop, tiles it into transform regions, runs the forward transform towards the quantizer and the inverse transform on the dequantized result, and returns the reconstructed residual and a rate-distortion cost for every region. It is hardened as one flat block, ``bullhead_rte``, in ASAP7 at 1.0 GHz, with eight SRAM macros. The requirements estimate about 50,000 placed cells. The frozen RTL synthesizes to 58,621 cells, and the routed block holds 70,683 (clean sign-off build, commit ``3462181``), of which about 7,000 are hold buffers.
 
 This specification is the implementation plan. The behaviour at the ports and registers is given in the Bullhead-RTE interface, the matrices and stage shifts in Bullhead-RTE transform matrices, and the chip-level view in the Bullhead-RTE integration notes. The requirements are those of the Bullhead-RTE block implementation specification.
 
@@ -301,7 +301,7 @@ Port budgets. Input and output delays are counted from the mean clock arrival at
 Floorplan
 ---------
 
-The outline is a 1.6:1 rectangle with the long edges north and south. The frozen netlist has about 8,850 um2 of standard cells after synthesis, and the eight macros occupy 3,930 um2. At 54% utilization the core is then 23,830 um2, or 195.3 x 122.0 um, in a die of 197.4 x 124.2 um. The outline was fixed at RTL freeze from this measured area (RTL freeze, above). Taps, the clock tree, scan and timing repair bring the routed design to 63% of the core.
+The outline is a 1.6:1 rectangle with the long edges north and south. The frozen netlist has about 8,850 um2 of standard cells after synthesis, and the eight macros occupy 3,930 um2. At 54% utilization the core is then 23,830 um2, or 195.3 x 122.0 um, in a die of 197.4 x 124.2 um. The outline was fixed at RTL freeze from this measured area (RTL freeze, above), and the flow takes it as fixed figures, so that a later change to synthesis or an ECO can't move it. The floorplan stage reports the utilization that results (53.6% for the frozen netlist). Taps, the clock tree, scan and timing repair bring the routed design to 63% of the core.
 
 ::
 
@@ -351,5 +351,8 @@ Targets
      - 64 cycles per lane, scaled to 16 columns
      - bench, ``lane_cycles_8x8``
    * - 4x4 inverse latency
-     - at most 20 cycles
-     - bench, ``inverse_4x4_latency``
+     - at most 20 cycles without contention
+     - bench, ``inverse_4x4_latency`` (isolated CUs) and ``workload_4x4_latency`` (sustained workload)
+   * - outline
+     - 197.424 x 124.2 um, at most 24,521 um2
+     - sign-off goal ``die_area_um2``, floorplan check
