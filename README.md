@@ -30,7 +30,7 @@ Figures are from `make signoff` on a clean build of commit `3462181` (the landed
 
 ## Status
 
-The block signs off: `make signoff` from a clean build of the landed flow gave SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults have nothing to judge on this block), and every project check passed on its layout, so `signoff/pending` has no rows.
+The table above is from the clean sign-off build of commit `3462181`, which passed every check that the limits then held. The locked limits have since gained two goals: the die area of the outline fixed at RTL freeze (`die_area_um2`, at most 24,521 um2, which that outline meets at 24,520 um2) and the 4x4 inverse latency measured on the sustained workload (`bench_workload_4x4_latency`, at most 20 cycles). The workload does not yet contain 4x4 regions, so that goal has no figure and stands in `signoff/pending`; the block is not signed off against the present limits until it does.
 
 RTL freeze is declared at commit `0bfc62c`: from then on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
@@ -40,13 +40,20 @@ Closed:
 - the reference model and its check against figures from the standards;
 - the full RTL (16 MAC columns per lane) and its testbench of twelve runs, with coverage and mutants;
 - constraints for both modes, and the flow from synthesis through placement, clock tree, routing, ECO, fill and GDS, with the hand-off views;
-- every target of the requirements, as measured in the table.
+- the outline as fixed figures in the flow, held by the floorplan check;
+- an equivalence proof in which every value of the RTL must match.
 
 Open:
 
-- The outline (197.4 x 124.2 um die, from 54% utilization of the frozen netlist) is not yet a locked goal.
-- The hand-off views are built by `make handoff` but not compared against committed views.
+- the 4x4 latency on the sustained workload (above);
+- hold repair by class: about 7,000 hold buffers, mostly on input ports and scan shift paths;
+- three surviving mutants, within the bars, without a test that catches them;
+- committed hand-off views proved equal to the built ones, and a check of the timing models against the block;
+- the release.
 
+## Reference model
+
+The reference model is `model/rte_model_pkg.sv`, a SystemVerilog package. `tile` splits a descriptor into its regions, `forward` and `inverse` transform a region bit-exactly as the lanes do, and `squared_error` and `cost` give the cost record. The testbench compares every output beat against it. `make test-model` runs its check, which compares matrix rows and stage shifts of both standards with figures typed from the standards, and prints the count of cases passed.
 
 ## Building and testing
 
