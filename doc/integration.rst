@@ -1,57 +1,176 @@
 Bullhead-RTE integration notes
 ==============================
 
-Bullhead-RTE is delivered as a flat hard block, ``bullhead_rte``, with its GDS, LEF, Liberty models for each corner, netlist, SPEF, constraints and the reference model. This page gives what the chip level needs beyond the interface: the pin order on each edge, the clocking, resets and the power feed.
+Bullhead-RTE is delivered as a flat hard block, ``bullhead_rte``, of 197.424 x 124.2 um. Signals inside it route on M2 to M7, and its supply mesh on M8 and M9 forms its power pins. This page gives what the chip level needs beyond the Bullhead-RTE interface: the pins on each edge, the clocking, resets, scan, the power feed, the keep-outs and the views. Figures are from the run recorded as Timing models against the routed block, on the layout of the clean sign-off build, unless another run is named.
 
-Clocks
-------
+Views
+-----
 
-The block takes one clock, ``clk`` at 1.0 GHz, on the south edge. Its insertion delay to the registers is at most 350 ps at the slow corner, to balance with the sibling engine. The AXI4-Lite clock is not a port. The chip keeps its own 500 MHz AXI4-Lite clock, divided from the same source as ``clk``, and drives ``axi_phase`` from a register on ``clk`` that is high during each ``clk`` cycle beginning at a rising edge of that clock. The block's ``axi_clk`` then rises with the chip's AXI4-Lite clock, one ``clk`` period after ``axi_phase`` was sampled high. ``axi_phase`` must keep toggling while ``s_axi_aresetn`` is low, so that the AXI4-Lite reset reaches the slave's registers.
+``make handoff`` writes every view into ``build/flow/views`` from the routed database. The abstract and the three timing models are also committed in ``views/``, and sign-off proves the committed files equal to those just built.
 
-Port timing is budgeted from the mean clock arrival at the block's registers: 400 ps for the quantizer streams, 500 ps for prediction and the other inputs, 450 ps for the reconstruction and cost streams, and 1.1 ns of ``axi_clk`` for AXI4-Lite. Every port goes straight to or from a register inside the block.
+.. list-table::
+   :header-rows: 1
 
-Resets
-------
+   * - view
+     - file
+     - corner
+   * - LEF abstract
+     - ``views/bullhead_rte.lef``
+     - all
+   * - timing model
+     - ``views/bullhead_rte_slow.lib``
+     - SS, 0.63 V, 100 C
+   * - timing model
+     - ``views/bullhead_rte_typical.lib``
+     - TT, 0.70 V, 25 C
+   * - timing model
+     - ``views/bullhead_rte_fast.lib``
+     - FF, 0.77 V, 0 C
+   * - parasitics
+     - ``bullhead_rte.all_corners.spef``
+     - all, since ASAP7 has a single set of RC rules
+   * - netlist, layout
+     - ``bullhead_rte.v``, ``bullhead_rte.gds``
+     - all
+   * - constraints
+     - ``bullhead_rte.func.sdc``, ``bullhead_rte.shift.sdc``
+     - all
 
-Both resets are synchronous and active low. ``rst_n`` must be held low for at least 16 ``clk`` cycles and ``s_axi_aresetn`` for at least 4 ``axi_clk`` cycles. Either can be applied alone. The outcomes are given in the Bullhead-RTE interface (Resets).
-
-Scan
-----
-
-In shift mode ``scan_en`` is high and every clock gate inside the block is open. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz, with 4 ns input and output budgets. A chain's flops capture on the rising edge of ``clk``, and the kit's scan flop has only an inverted output, so a chain may invert.
+Each model is written in a session of its own with one corner loaded, from the ``func`` constraints without their driving cells, so that no arc carries the delay of the port's driver. The block's RTL and the reference model are handed over with the views.
 
 Pins
 ----
 
-The quantizer's pins sit on the north edge in the quantizer's own order, so that its buses run straight down into the lanes. The coefficient stream takes the west half and the dequantized stream the east half, each spread evenly from 30 um inside the outer corner to 15 um from the middle of the edge, on M5 and M7 alternately.
+Pins on the north and south edges are on M5 and M7, and pins on the west and east edges on M4 and M6. The quantizer's pins follow its own order, so that its buses run straight down into the lanes. Positions are measured along the edge from its west or south end.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - pins, in order from west to east
-     - layers
+     - pins, in order
+     - span (um)
+     - count
    * - north, west half
-     - ``coef_valid``, ``coef_ready``, ``coef_last``, ``coef_tag[0:1]``, ``coef_region[0:1]``, ``coef_data[0:255]``
-     - M5, M7
+     - ``coef_valid``, ``coef_ready``, ``coef_last``, ``coef_tag[0:1]``, ``coef_region[0:1]``, ``coef_data[0:255]``, west to east
+     - 30.1 to 83.6
+     - 263
    * - north, east half
-     - ``dq_data[0:255]``, ``dq_rate[0:15]``, ``dq_tag[0:1]``, ``dq_region[0:1]``, ``dq_last``, ``dq_ready``, ``dq_valid``
-     - M5, M7
+     - ``dq_data[0:255]``, ``dq_rate[0:15]``, ``dq_tag[0:1]``, ``dq_region[0:1]``, ``dq_last``, ``dq_ready``, ``dq_valid``, west to east
+     - 113.8 to 167.3
+     - 279
    * - west
      - ``res_*`` and ``desc_*``
-     - M4, M6
+     - 0.8 to 123.4
+     - 137
    * - east
      - ``rec_*`` and ``cost_*``
-     - M4, M6
+     - 13.3 to 90.8
+     - 137
    * - south
-     - ``clk`` at the west end of the stretch east of the residual banks, then ``s_axi_*``, ``rst_n``, ``axi_phase`` and ``scan_*``
-     - M5, M7
+     - ``clk`` at the west end (119.0 um), then ``rst_n``, ``axi_phase``, ``s_axi_*`` and ``scan_*``
+     - 119.0 to 196.6
+     - 135
 
-On the west, east and south edges the order within an edge follows the placement of the logic behind the pins and is given by the LEF. The quantizer's pin order is fixed by the flow, and a change to it is a change of this table.
+On the west, east and south edges the order within an edge follows the placement of the logic behind the pins and is given by the LEF. The quantizer's order is fixed by the flow, and a change to it is a change of this table. ``make check-lef`` holds the abstract to this table, to the netlist's 951 ports and to the power feed points below.
+
+``cost_data[63:54]`` are constant zero and have no arc in the models. The inputs that the block ignores (``desc_data[63:42]``, ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, ``s_axi_wdata[31:4]`` and ``s_axi_wstrb[3:1]``) have none either.
+
+Clocks
+------
+
+The block takes one clock, ``clk`` at 1.0 GHz. Its insertion delay at the slow corner, measured from the ``clk`` pin with the port's driver and 5% OCV, is 291.0 to 329.5 ps at the 12,352 flops (mean 310.1 ps) and at most 332.8 ps at the macros' clock pins. The sibling engine is balanced to the mean. Midway between early and late arrival, which is where the port budgets count from, the register nearest the mean sees 258.7 ps early and 310.6 ps late.
+
+The timing models carry the block's clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, the earliest and latest register arrival without OCV (about 253 and 308 ps at the slow corner for a 25 ps input slew). Every other arc counts from the ``clk`` pin and includes the tree's latency. The models' delay arcs carry no OCV, so the chip's 5% derate on the block instance restores it. The setup and hold arcs already include the block's own derates. Clock uncertainty is the chip's to apply, as for any register.
+
+The AXI4-Lite clock is not a port. The block forms ``axi_clk`` from ``clk`` with a clock gate enabled by ``axi_phase`` sampled in a register. The chip keeps its own 500 MHz AXI4-Lite clock, divided from the same source as ``clk``, and drives ``axi_phase`` from a register on ``clk`` that is high during each ``clk`` cycle beginning at a rising edge of that clock. The block's ``axi_clk`` then rises with the chip's AXI4-Lite clock, one ``clk`` period after ``axi_phase`` was sampled high. ``axi_phase`` must keep toggling while ``s_axi_aresetn`` is low, so that the AXI4-Lite reset reaches the slave's registers.
+
+The models cannot carry this. ``axi_phase`` appears as an ordinary input with setup and hold arcs to ``clk``, and every ``s_axi_*`` arc counts from ``clk`` through the ``axi_clk`` gate. A chip-level timer would therefore check each AXI4-Lite transfer against the next ``clk`` edge, 1 ns after launch, where the block captures only on every second edge. The chip must give the ``s_axi_*`` ports two ``clk`` cycles for setup and keep hold on the launching edge:
+
+::
+
+    set_multicycle_path -setup 2 -end -from [get_clocks AXI_CLOCK] -to [get_clocks CLK]
+    set_multicycle_path -hold 1 -end -from [get_clocks AXI_CLOCK] -to [get_clocks CLK]
+    set_multicycle_path -setup 2 -start -from [get_clocks CLK] -to [get_clocks AXI_CLOCK]
+    set_multicycle_path -hold 1 -start -from [get_clocks CLK] -to [get_clocks AXI_CLOCK]
+
+Here ``CLK`` is the chip clock on the block's ``clk`` pin and ``AXI_CLOCK`` is the chip's AXI4-Lite clock. These are true paths only while ``axi_phase`` follows the convention above, so the chip's own verification must hold that. The wrapper in ``tests/cases/model_wrapper.sdc`` uses exactly these lines.
+
+Port budgets
+------------
+
+Port timing is budgeted from the mean clock arrival at the block's registers: 400 ps for the quantizer streams, 500 ps for prediction, reset, phase and scan, 450 ps for the reconstruction and cost streams, and 1.1 ns of ``axi_clk`` for AXI4-Lite. Every port goes straight to or from a register inside the block. Each budget assumes a ``BUFx2_ASAP7_75t_R`` driving every input and 5 fF on every output.
+
+``make check-views`` times each model in a wrapper with these budgets and compares every port group with the flat timing of the routed block. The models agree with it within 0.6 ps at every corner. Flat timing, as sign-off reads it, also credits the clock path that a launching register shares with the register whose arrival the output budgets count from. No chip-level path through a model has that path in common, so the chip reads output slack lower by that credit: 13 ps at the slow corner on the core's outputs and 40 ps on the AXI4-Lite outputs, which share the ``axi_clk`` gate.
+
+.. list-table:: worst slack of the chip-level view (ps), from the models
+   :header-rows: 1
+
+   * - ports
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - ``coef_`` out, ``coef_ready`` in
+     - 97.5
+     - 64.3
+     - 332.5
+     - 21.6
+   * - ``dq_`` in, ``dq_ready`` out
+     - 143.3
+     - 57.0
+     - 366.5
+     - 18.8
+   * - ``res_``, ``desc_``
+     - 75.5
+     - 51.9
+     - 274.5
+     - 19.8
+   * - ``rec_``, ``cost_``
+     - 126.0
+     - 78.2
+     - 320.5
+     - 26.0
+   * - ``s_axi_``
+     - 498.5
+     - 46.2
+     - 681.6
+     - 13.3
+   * - ``rst_n``, ``axi_phase``
+     - 64.4
+     - 66.8
+     - 259.2
+     - 25.5
+   * - ``scan_in``, ``scan_out`` (func mode)
+     - 78.4
+     - 52.2
+     - 283.7
+     - 12.6
+
+Resets
+------
+
+Both resets are synchronous and active low, and either can be applied alone. There is no required order between them. ``rst_n`` must be held low for at least 16 ``clk`` cycles. ``s_axi_aresetn`` must be held low for at least 4 ``axi_clk`` cycles with ``axi_phase`` toggling. The outcome of each reset is given in the Bullhead-RTE interface (Resets). Both are timed as ordinary inputs (``rst_n`` on ``clk`` with 500 ps, ``s_axi_aresetn`` on ``axi_clk`` with 1.1 ns), so the chip drives them from registers on the same clocks.
+
+Scan
+----
+
+In shift mode ``scan_en`` is high and every clock gate inside the block is open. The 16 chains of 772 flops each run from ``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz, with 4 ns input and output budgets. A chain's flops capture on the rising edge of ``clk``, and the kit's scan flop has only an inverted output, so a chain may invert. The models are written for ``func`` mode with ``scan_en`` held low. For shift timing at the chip level the netlist, parasitics and ``bullhead_rte.shift.sdc`` are used.
 
 Power
 -----
 
-The block's supply pins are the straps of its M8 and M9 mesh (1.6 um wide at a 12 um pitch, VDD and VSS alternating). The chip grid must land on every M9 strap of the block, at least once every 24 um along it. Sign-off's IR analysis feeds the block at exactly those points, starting 12 um from each strap's south end, and the flow writes them into the sign-off configuration. The block's own static drop was 2.0% at full load with these feeds, which leaves 1.0% of the 3% limit for the chip grid above it.
+The block's supply pins are the straps of its M8 and M9 mesh, 1.6 um wide, with VDD and VSS alternating every 6 um (16 VDD and 17 VSS straps on M9 running south to north, 10 VDD and 11 VSS straps on M8 running west to east). The chip grid must land on every M9 strap of the block, at least once every 24 um along it, starting 12 um from the strap's south end. Sign-off's IR analysis feeds the block at exactly those points (80 on VDD, 85 on VSS), and ``make power-sources`` writes them into the sign-off configuration.
 
-The residual banks are counted at the 4 mW the requirements give for each 256x64 macro at full activity (their Liberty power plus the shortfall), and the transpose buffers at their Liberty power of about 5.4 mW, which exceeds the 3 mW given for them.
+With these feeds the block's own static drop was 2.0% at full load (sign-off ``ir`` in the run Sign-off from a clean build). The levels' drops add against the 3% limit, so the chip grid may drop at most 1.0% between its supply and the block's feed points.
+
+Routing over the block
+----------------------
+
+The abstract obstructs M1 to M7 over the whole outline, so the chip routes nothing across the block below M8. On M8 and M9 only the supply straps stand, as pins without obstruction, so that the chip grid can land on them. A chip-level wire may cross the block on M8 or M9 only between the straps, at the layer's spacing, and the chip's own supply straps over the block must lie on the block's straps.
+
+Estimates
+---------
+
+The eight SRAM macros have only a typical Liberty view, so timing through them carries a 10% derate, and every figure that rests on them is an estimate: the models' internal arcs that pass a macro, the models' ``minimum_period``, and the insertion delay at the macros' clock pins. The port paths above go straight to or from flops and do not pass a macro. The IR drop rests on the specification's macro power (4 mW for each 256x64 bank, the transpose buffers' Liberty power of about 5.4 mW) and on activity from a zero-delay simulation of the sustained workload, and is an estimate. So are the block's power figures, which come from the same zero-delay activity.
+
+Not checked for this page: the models against a chip-level clock tree, and the ``shift`` mode through the models.

@@ -116,6 +116,16 @@ south edge.
      - 0
      - 332.7
      - 15,024
+   * - `Timing models against the routed block`_
+     - all units, 58,629 cells
+     - GDS, hand-off views, model and abstract checks
+     - 58.1
+     - 0
+     - 10.7
+     - 18 tracks
+     - 0
+     - 332.7
+     - 15,024
 
 .. include:: 01_bring_up.rst
 .. include:: 02_first_rtl.rst
@@ -125,3 +135,4 @@ south edge.
 .. include:: 06_first_route.rst
 .. include:: 07_pin_access.rst
 .. include:: 08_clean_signoff.rst
+.. include:: 10_timing_models.rst
