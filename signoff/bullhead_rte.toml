@@ -53,6 +53,15 @@ what = "constant_output"
 names = ["cost_data[54]", "cost_data[55]", "cost_data[56]", "cost_data[57]", "cost_data[58]", "cost_data[59]", "cost_data[6*]"]
 reason = "cost record bits 63:54 are zero (Bullhead-RTE interface, Cost records)"
 
+# hand-off views, committed and renewed by make views
+[[rebuilt]]
+committed = "views/bullhead_rte.lef"
+built = "$build/views/bullhead_rte.lef"
+
+[[rebuilt]]
+committed = "views/bullhead_rte_*.lib"
+built = "$build/views/bullhead_rte_*.lib"
+
 [power]
 workload = "test=workload"
 from_ns = "busy_start_ns"
