@@ -174,6 +174,10 @@ A 4x4 region is one dequantized beat. The inverse lane knows the region to expec
 
 The interface bounds the latency at 20 edges, and this pipeline reaches exactly 20 at the ports: one edge into the ``rte_dq_in`` register, 15 from the lane's input to its result, and the output register of ``rte_recon_out``. It holds only if the inverse lane has taken the region's command no later than the edge that takes the dequantized beat, so the inverse order queue offers each region to the lane as soon as it is queued.
 
+The target is measured on the sustained workload. Behind its stream of 8x8 CUs, and outside the window that measures the 8x8 throughput, the workload sends 36 CUs made of 4x4 regions with no pause between them: VVC 4x8 and 8x4 CUs with two ISP sub-partitions, 4x16 and 16x4 CUs with four, and plain 4x4 CUs of both standards. Prediction sends the residual of a later ISP sub-partition only after the reconstruction of the one before has left the block, so these chains serialize through the inverse lane and the reconstruction loop, while the plain CUs queue behind one another.
+
+A 4x4 region meets no contention when, at the edge that takes its dequantized beat, every region dequantized before it has had its last reconstructed beat and its cost record taken. The inverse lane, the result entries of ``rte_recon_out`` and the distortion unit then hold no other region's work, and all four result credits are free. ``rec_ready`` and ``cost_ready`` stay high throughout the workload. The figure ``workload_4x4_latency`` is the largest latency over these regions, counted as above from the edge that takes the dequantized beat to the edge that takes the last reconstructed beat. The run fails if it has no such region or if the figure exceeds 20. Regions that do meet contention are reported beside it and not bounded. The isolated run (``inverse_4x4_latency``) sends 20 lone 4x4 regions with the engine drained between them and is kept as a check of the pipeline alone.
+
 Coefficient table
 -----------------
 

@@ -271,6 +271,7 @@ module bullhead_rte_tb;
   bit                     pool_rec_done [POOL];
   bit                     pool_cost_done [POOL];
   longint                 pool_dq_edge [POOL];
+  bit                     pool_uncontended [POOL];
   int                     pool_residual [POOL][32][32];
   int                     pool_coefficients [POOL][32][32];
   int                     pool_dequantized [POOL][32][32];
@@ -350,6 +351,11 @@ module bullhead_rte_tb;
   real    inverse_done_ns [$];
   int     latency_max;
   int     latency_count;
+  int     uncontended_max;
+  int     uncontended_count;
+  int     contended_max;
+  int     contended_count;
+  int     dq_completed;
   longint last_progress_edge;
 
   function automatic int first_free_entry();
@@ -474,6 +480,7 @@ module bullhead_rte_tb;
       pool_rec_done[entry] = 1'b0;
       pool_cost_done[entry] = 1'b0;
       pool_dq_edge[entry] = -1;
+      pool_uncontended[entry] = 1'b0;
     end
     cu_region_start[cu][count] = beats;
 
@@ -831,6 +838,7 @@ module bullhead_rte_tb;
       region_dequantized(entry);
       rec_order.push_back(entry);
       cost_order.push_back(entry);
+      dq_completed = entry;
       trace($sformatf("dequantized tag %0d region %0d complete", cu_tag[pool_cu[entry]], pool_index[entry]));
       dq_entry = -1;
     end
@@ -892,6 +900,13 @@ module bullhead_rte_tb;
         if (latency > latency_max) begin
           latency_max = latency;
         end
+        if (pool_uncontended[entry]) begin
+          uncontended_count++;
+          uncontended_max = latency > uncontended_max ? latency : uncontended_max;
+        end else begin
+          contended_count++;
+          contended_max = latency > contended_max ? latency : contended_max;
+        end
       end
       release_entry(entry);
     end
@@ -952,6 +967,14 @@ module bullhead_rte_tb;
       cu_count++;
     end
     release_entry(entry);
+  endfunction
+
+  // A region whose last dequantized beat is taken while every earlier region has
+  // left both outputs finds the inverse lane and the reconstruction entries free.
+  function automatic void note_contention();
+    if (dq_completed >= 0) begin
+      pool_uncontended[dq_completed] = rec_order.size() == 1 && cost_order.size() == 1;
+    end
   endfunction
 
   function automatic void release_slots();
@@ -1230,12 +1253,14 @@ module bullhead_rte_tb;
       fail("desc_ready high while CONTROL.ENABLE is 0");
     end
 
+    dq_completed = -1;
     watch_descriptor();
     watch_residual();
     watch_coefficients();
     watch_dequantized();
     watch_reconstruction();
     watch_cost();
+    note_contention();
     release_slots();
     record_history();
 
@@ -1853,6 +1878,8 @@ module bullhead_rte_tb;
   // sustained 8x8 load with the longest quantizer round trip that still allows full throughput
   task automatic test_workload();
     int count;
+    int small_cus;
+    int small_regions;
     int first;
     int last;
     real forward_cycles;
@@ -1868,6 +1895,26 @@ module bullhead_rte_tb;
     for (int index = 0; index < count; index++) begin
       add_cu(make_spec(make_descriptor(0, draw_range(0, 1), 3, 3, NO_SPLIT, 2, 0, draw_range(0, 2),
                                        draw_range(0, 2), draw() & 32'hffffff), PATTERN_RANDOM, draw()));
+    end
+
+    // 4x4 regions straight behind the 8x8 stream, with ISP chains whose later
+    // sub-partitions wait for the reconstruction of the one before
+    res_isp_wait = 1'b1;
+    small_cus = 0;
+    small_regions = 0;
+    for (int index = 0; index < 12; index++) begin
+      case (index % 4)
+        0: add_cu(split_cu(VVC, 2, 3, ISP_HORIZONTAL, 2, 0));
+        1: add_cu(split_cu(VVC, 3, 2, ISP_VERTICAL, 2, 0));
+        2: add_cu(split_cu(VVC, 2, 4, ISP_HORIZONTAL, 4, 0));
+        default: add_cu(split_cu(VVC, 4, 2, ISP_VERTICAL, 4, 0));
+      endcase
+      small_regions += index % 4 < 2 ? 2 : 4;
+      for (int plain = 0; plain < 2; plain++) begin
+        add_cu(plain_cu(draw_range(0, 1), 2, 2, draw_range(0, 2), draw_range(0, 2)));
+        small_regions++;
+      end
+      small_cus += 3;
     end
 
     // lane state while loaded
@@ -1896,8 +1943,8 @@ module bullhead_rte_tb;
     // parked window with no traffic at all
     cycles(int'(IDLE_EDGES) + 64);
     read_expect(ADDRESS_STATUS, 32'h0);
-    read_expect(ADDRESS_CU_COUNT, 32'(count));
-    read_expect(ADDRESS_REGION_COUNT, 32'(count));
+    read_expect(ADDRESS_CU_COUNT, 32'(count + small_cus));
+    read_expect(ADDRESS_REGION_COUNT, 32'(count + small_regions));
     cycles(16);
     parked_start = $realtime / 1ns;
     cycles(5000);
@@ -1911,8 +1958,20 @@ module bullhead_rte_tb;
     $display("FIGURE busy_end_ns %0.1f", busy_end);
     $display("FIGURE parked_start_ns %0.1f", parked_start);
     $display("FIGURE parked_end_ns %0.1f", parked_end);
+    $display("4x4 regions: %0d uncontended, worst %0d cycles; %0d contended, worst %0d cycles",
+             uncontended_count, uncontended_max, contended_count, contended_max);
+    $display("FIGURE workload_4x4_latency %0d", uncontended_max);
     if (lane_cycles > 64.0) begin
       fail($sformatf("lane_cycles_8x8 is %0.2f, above 64", lane_cycles));
+    end
+    if (uncontended_count + contended_count != small_regions) begin
+      fail($sformatf("workload reconstructed %0d 4x4 regions, expected %0d", uncontended_count + contended_count, small_regions));
+    end
+    if (uncontended_count == 0) begin
+      fail("workload has no uncontended 4x4 region to measure");
+    end
+    if (uncontended_max > 20) begin
+      fail($sformatf("workload_4x4_latency is %0d, above 20", uncontended_max));
     end
   endtask
 
@@ -2402,6 +2461,11 @@ module bullhead_rte_tb;
     cu_total = 0;
     latency_max = 0;
     latency_count = 0;
+    uncontended_max = 0;
+    uncontended_count = 0;
+    contended_max = 0;
+    contended_count = 0;
+    dq_completed = -1;
     last_progress_edge = 0;
     idle_since = 0;
     last_reset_edge = 0;
