@@ -11,6 +11,8 @@ module bullhead_rte_tb;
   localparam int FAIL_LIMIT = 8;
   localparam int CORE_RESET_EDGES = 20;
   localparam int AXI_RESET_CYCLES = 6;
+  localparam int BANK_FIRST_OFFSET = 4;
+  localparam int BANK_OFFSETS = 10;
 
   // the forward lane may take a region that became ready later than an older CU's only
   // within this margin, which covers residual writes that wait behind bank reads
@@ -324,6 +326,7 @@ module bullhead_rte_tb;
   bit          res_free_tag;
   int          inject_free_tag;
   bit          res_stray;
+  int          hold_last_tag;
 
   // output readiness
   ready_settings_t rec_settings;
@@ -1078,6 +1081,9 @@ module bullhead_rte_tb;
     int index;
 
     if (cu_residual_count[cu] >= cu_residual_total[cu] || cu_hold_residual[cu] || edge_count < cu_wait_until[cu]) begin
+      return 1'b0;
+    end
+    if (cu_tag[cu] == hold_last_tag && cu_residual_count[cu] == cu_residual_total[cu] - 1) begin
       return 1'b0;
     end
     if (!res_isp_wait || !cu_isp[cu] || cu_regions[cu] == 0) begin
@@ -2067,6 +2073,51 @@ module bullhead_rte_tb;
       add_cu(plain_cu(draw_range(0, 1), 2 + draw_range(0, 1), 2 + draw_range(0, 1), draw_range(0, 2), draw_range(0, 2)));
     end
     wait_drained();
+    test_bank_conflict();
+  endtask
+
+  function automatic cu_spec_t with_tag(input cu_spec_t spec, input int tag);
+    cu_spec_t result;
+
+    result = spec;
+    result.fixed_tag = 1'b1;
+    result.descriptor[1:0] = 2'(tag);
+    return result;
+  endfunction
+
+  // The last residual word of a 4x4 region (tag 1) is written while the distortion
+  // unit reads a burst from the same bank pair: the four result entries of a 32x8
+  // region (tag 0) that waited behind a full cost queue. The 4x4 region must not
+  // reach the forward lane before that word is in the bank. The window in which
+  // the write keeps losing is a few cycles wide, so the last beat is sent at a
+  // range of offsets after cost_ready rises.
+  task automatic test_bank_conflict();
+    int reconstructed;
+
+    quiet_settings();
+    quantizer_settings.latency = 16'd8;
+    for (int offset = 0; offset < BANK_OFFSETS; offset++) begin
+      cost_settings.ready_percent = 8'd0;
+      add_cu(with_tag(split_cu(VVC, 4, 4, ISP_HORIZONTAL, 4, 0), 2));
+      add_cu(with_tag(plain_cu(VVC, 5, 3, DST7, DCT2), 0));
+      hold_last_tag = 1;
+      add_cu(with_tag(plain_cu(VVC, 2, 2, draw_range(0, 2), draw_range(0, 2)), 1));
+
+      // the 32x8 region must stop with its first four result entries sent
+      for (int wait_cycles = 0; wait_cycles < 3000 && !(rec_order.size() == 1 && rec_beat >= 16); wait_cycles++) begin
+        cycles(1);
+      end
+      reconstructed = stream_beats[4];
+      cycles(64);
+      if (stream_beats[4] != reconstructed || rec_order.size() != 1 || pool_region[rec_order[0]].width != 32 || rec_beat != 16) begin
+        fail($sformatf("bank conflict setup: %0d beats of the 32x8 region out, expected 16 and a stop", rec_beat));
+      end
+
+      cost_settings.ready_percent = 8'd100;
+      cycles(BANK_FIRST_OFFSET + offset);
+      hold_last_tag = -1;
+      wait_drained();
+    end
   endtask
 
   task automatic test_quantizer();
@@ -2487,6 +2538,7 @@ module bullhead_rte_tb;
     res_stray = 1'b0;
     res_cu = -1;
     inject_free_tag = 0;
+    hold_last_tag = -1;
     inject_requests = 0;
     inject_kind = 0;
     output_stall[0] = 0;
