@@ -7,6 +7,7 @@ module bullhead_rte_tb;
   localparam int HISTORY = 256;
   localparam longint ERROR_SETTLE = 64;
   localparam longint IDLE_EDGES = 256;
+  localparam int PARK_EDGES = 64;
   localparam longint WATCHDOG_EDGES = 20000;
   localparam int FAIL_LIMIT = 8;
   localparam int CORE_RESET_EDGES = 20;
@@ -1953,7 +1954,9 @@ module bullhead_rte_tb;
     read_expect(ADDRESS_REGION_COUNT, 32'(count + small_regions));
     cycles(16);
     parked_start = $realtime / 1ns;
+    gates_parked = 1'b1;
     cycles(5000);
+    gates_parked = 1'b0;
     parked_end = $realtime / 1ns;
     sweep_registers();
 
@@ -2475,6 +2478,32 @@ module bullhead_rte_tb;
     wait_drained();
   endtask
 
+  // A unit gate must stay closed while its unit is idle, which is what holds the
+  // parked power. Netlists that are flattened into cells keep no gate instance to
+  // watch, and the check is then reported as not made.
+  function automatic void check_unit_gates();
+    int found;
+
+    found = 0;
+    for (int unit = 0; unit < UNIT_GATES; unit++) begin
+      found += gate_found[unit];
+    end
+    if (found == 0) begin
+      $display("unit clock gates not visible in this design view, parked gate check not made");
+      return;
+    end
+    for (int unit = 0; unit < UNIT_GATES; unit++) begin
+      if (gate_found[unit] != 1) begin
+        fail($sformatf("%0d clock gates found for %s, expected 1", gate_found[unit], UNIT_NAMES[unit]));
+      end else if (gate_edges[unit] == 0) begin
+        fail($sformatf("the clock gate of %s never opened", UNIT_NAMES[unit]));
+      end else if (gate_parked_edges[unit] != 0) begin
+        fail($sformatf("the clock gate of %s gave %0d edges while the engine was parked", UNIT_NAMES[unit], gate_parked_edges[unit]));
+      end
+      $display("clock gate of %s: %0d edges, %0d while parked", UNIT_NAMES[unit], gate_edges[unit], gate_parked_edges[unit]);
+    end
+  endfunction
+
   // both resets together at power-up, long enough for a random start state
   task automatic power_up();
     core_reset_request = 0;
@@ -2616,13 +2645,18 @@ module bullhead_rte_tb;
     endcase
 
     // every run ends drained, with the register file in agreement with the ports
+    // and every unit gate closed
     wait_drained();
-    cycles(int'(IDLE_EDGES) + 16);
+    cycles(PARK_EDGES);
+    gates_parked = 1'b1;
+    cycles(int'(IDLE_EDGES) + 16 - PARK_EDGES);
     sweep_registers();
     read_expect(ADDRESS_STATUS, 32'h0);
+    gates_parked = 1'b0;
     if (cu_count != 0 && region_count == 0) begin
       fail("no cost records seen");
     end
+    check_unit_gates();
     finish_run();
   end
 

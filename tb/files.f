@@ -1,3 +1,4 @@
+tests/unit/control/icg_model.sv
 rtl/rte_pkg.sv
 -y rtl
 -y rtl/macros
@@ -6,3 +7,4 @@ model/rte_model_pkg.sv
 tb/rte_tb_pkg.sv
 tb/rte_tb_quantizer.sv
 tb/bullhead_rte_tb.sv
+tb/bullhead_rte_gate_tb.sv

@@ -138,6 +138,34 @@ package rte_tb_pkg;
     endcase
   endfunction
 
+  // unit clock gates, found by instance name where the design keeps its hierarchy
+  localparam int UNIT_GATES = 5;
+  localparam string UNIT_NAMES [UNIT_GATES] = '{"u_fwd_lane", "u_inv_lane", "u_coef_table", "u_distortion", "u_residual_banks"};
+
+  int     gate_found [UNIT_GATES] = '{default: 0};
+  longint gate_edges [UNIT_GATES] = '{default: 0};
+  longint gate_parked_edges [UNIT_GATES] = '{default: 0};
+  bit     gates_parked = 1'b0;
+
+  function automatic bit contains(input string text, input string part);
+    for (int index = 0; index + part.len() <= text.len(); index++) begin
+      if (text.substr(index, index + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // a netlist may write the hierarchy separator as '.' or '/'
+  function automatic int unit_gate(input string path);
+    for (int unit = 0; unit < UNIT_GATES; unit++) begin
+      if (contains(path, {UNIT_NAMES[unit], ".u_clock_gate.u_cell"}) || contains(path, {UNIT_NAMES[unit], "/u_clock_gate.u_cell"})) begin
+        return unit;
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic logic [15:0] sample_bits(input int value);
     return value[15:0];
   endfunction
