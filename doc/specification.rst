@@ -176,7 +176,7 @@ The interface bounds the latency at 20 edges, and this pipeline reaches exactly 
 
 The target is measured on the sustained workload. Behind its stream of 8x8 CUs, and outside the window that measures the 8x8 throughput, the workload sends 36 CUs made of 4x4 regions with no pause between them: VVC 4x8 and 8x4 CUs with two ISP sub-partitions, 4x16 and 16x4 CUs with four, and plain 4x4 CUs of both standards. Prediction sends the residual of a later ISP sub-partition only after the reconstruction of the one before has left the block, so these chains serialize through the inverse lane and the reconstruction loop, while the plain CUs queue behind one another.
 
-A 4x4 region meets no contention when, at the edge that takes its dequantized beat, every region dequantized before it has had its last reconstructed beat and its cost record taken. The inverse lane, the result entries of ``rte_recon_out`` and the distortion unit then hold no other region's work, and all four result credits are free. ``rec_ready`` and ``cost_ready`` stay high throughout the workload. The figure ``workload_4x4_latency`` is the largest latency over these regions, counted as above from the edge that takes the dequantized beat to the edge that takes the last reconstructed beat. The run fails if it has no such region or if the figure exceeds 20. Regions that do meet contention are reported beside it and not bounded. The isolated run (``inverse_4x4_latency``) sends 20 lone 4x4 regions with the engine drained between them and is kept as a check of the pipeline alone.
+A 4x4 region meets no contention when, at the edge that takes its dequantized beat, every region dequantized before it has had its last reconstructed beat and its cost record taken. The inverse lane, the result entries of ``rte_recon_out`` and the distortion unit then hold no other region's work. ``rec_ready`` and ``cost_ready`` stay high throughout the workload. The figure ``workload_4x4_latency`` is the largest latency over these regions, counted as above from the edge that takes the dequantized beat to the edge that takes the last reconstructed beat. The run fails if it has no such region or if the figure exceeds 20. Regions that do meet contention are reported beside it and not bounded. In the function checks of this revision (run ``signoff_mutants``), 30 of the 60 4x4 regions met no contention and ``workload_4x4_latency`` was 20 cycles, while the contended ones took up to 73. The isolated run (``inverse_4x4_latency``) sends 20 lone 4x4 regions with the engine drained between them and is kept as a check of the pipeline alone.
 
 Coefficient table
 -----------------
@@ -323,6 +323,42 @@ The outline is a 1.6:1 rectangle with the long edges north and south. The frozen
 The lanes lie under their quantizer pins, so the 256-bit buses enter straight down into them, and the coefficient table is centred between the lanes, so its broadcast spans both. The residual banks stand in one row of four along the south-west edge, about 42 um tall, mirrored in pairs so that each pair's pins face a shared channel where its multiplexers are placed. The south band is about 45 um tall and the lane band about 77 um. Each lane's transpose buffers stand inside the lane unrotated (R0 or MY), with their pin edge facing the lane's logic, because a rotated buffer's M4 supply rails would run parallel to the M5 macro grid and never meet it. North pins follow the quantizer's pin order (integration notes). Pins on the north and south edges use M5 and M7, and those on the east and west edges M4 and M6.
 
 Signals route on M2 to M7. Power uses M1 rails, a macro grid on M5 over the macros' M4 supply pins, and a mesh on M8 and M9 whose straps are the block's supply pins. Static IR drop is at most 3% on each rail. The requirements give 4 mW for each 256x64 bank and 3 mW for each 128x64 buffer at full activity. The kit's Liberty already gives each buffer about 5.4 mW from its two clock pins, and sign-off adds its macro power on top of Liberty power, so the IR analysis adds only the shortfall of the banks, and the grid around the buffers is sized for 5.4 mW.
+
+Verification
+------------
+
+The top-level bench (``bullhead_rte_tb``) is self-checking. A reference model computes every coefficient, reconstructed sample and cost record from the residual and the dequantized beats that cross the ports, and the bench compares each beat, register read and handshake rule as it happens. It drives the design only through its ports and reaches nothing inside it, so the same bench runs on the RTL and on the synthesized and routed netlists. It has twelve runs. The sustained workload run measures ``lane_cycles_8x8``, the busy and parked windows for power and ``workload_4x4_latency`` (see `4x4 inverse latency`_), and the latency run measures ``inverse_4x4_latency``.
+
+Bank conflicts
+~~~~~~~~~~~~~~
+
+A region is marked filled only when its last residual word has been written, and a residual write loses every cycle to a forward or distortion read of its bank. The backpressure run ends with a directed phase that makes the last write of a region lose for several cycles in a row. A 32x8 region (tag 0) is held with its first four result entries waiting behind a full cost queue, while a 4x4 region (tag 1, same bank pair) has all but its last residual beat in the banks. When ``cost_ready`` rises, the distortion unit reads the 16 waiting words in a burst, and the last residual beat of the 4x4 region is sent 4 to 13 cycles later, once for each offset. If the region were issued before its word is in the bank, the forward lane would read the old word and the coefficient check would fail. The phase first checks that the 32x8 region has stopped after exactly 16 reconstructed beats, so a change of the queue depths or credits that removes the burst fails the run.
+
+Unit clock gates
+~~~~~~~~~~~~~~~~
+
+Each unit gate must close while its unit is idle, because the parked power depends on it. The gate bench (``bullhead_rte_gate_tb``) wraps the top-level bench and attaches a monitor to every kit clock gate, which finds the five unit gates by instance name. Each of them must open under traffic and must give no clock edge while the engine is parked: through the workload's parked window of 5,000 cycles, and at the end of every run from the 64th cycle after the bench's model is drained to the end of the final register sweep. The gate bench runs as an extra bench of the sign-off configuration (runs ``test=latency`` and ``test=workload``), which counts for coverage and mutants but not for a release. The top-level bench cannot see the gates, so on its own, and on the netlists, it prints that the gate check was not made.
+
+Mutants
+~~~~~~~
+
+The sign-off mutant draw left three survivors. Each is answered below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - answer
+   * - ``rte_residual_in.sv:182``, ``write_grant`` stuck at 1 in ``region_filled_set``
+     - caught by the bank conflict phase of the backpressure run
+   * - ``rte_lane.sv:85``, ``result_credit`` stuck at 1 in the inverse lane's gate enable
+     - caught by the gate bench in both of its runs (273 and 5,273 edges while parked)
+   * - ``rte_lane_scaling.sv:34``, ``scale_load`` stuck at 1 for ``g_column[2].below`` of the inverse lane
+     - proved to change no port, see below
+
+The function checks with the gate bench (run ``signoff_mutants_gate``) catch 30 of the 30 drawn mutants and 19 of the 20 in control logic. The top-level bench alone (run ``signoff_mutants``), which is what binds at a release, catches 29 of 30 and 19 of 20. Coverage is 100% of lines and 99.8% of branches in both runs, with one branch of ``rte_coef_table`` not reached.
+
+The scaling register of a column is read in three places only: by ``rte_recon_out`` when ``result_valid`` is high, which is the cycle after ``scale_load``; by the transpose buffer write of word 0, which holds columns 0 to 3 and is always the first of the four writes after ``scale_load``; and by the register transpose of a 4x4 region while its second pass is issued. With the mutant the register of column 2 loads at every edge of the lane clock, so at a read in cycle c it holds what the accumulators and the quarter's mask held in cycle c-1, where the design holds what they held in the cycle s of ``scale_load``. The accumulators change only at an edge where ``product_valid`` is high, and the mask and shift only when the sequencer takes a new round. The property in ``tb/formal/scaling_hold.sv`` states that at every such read either c is s+1, or ``product_valid`` was low and ``scale_mask`` and ``scale_shift`` of quarter 0 stayed unchanged in every cycle from s to c-2. It is proved on ``rte_lane_sequencer`` for both lanes (``sby -f tb/formal/scaling_hold.sby`` from the project root) under three conditions: a reset at the start, supported region sizes, and a result credit only after a result. The proof was seen to fail, with a counterexample at step 15, when the transpose writes of words 1 to 3 were counted as reads, which they are not for column 2. The mutant therefore changes neither a port nor a register that the specification defines, and it remains in the sign-off count as an undecided survivor.
 
 Targets
 -------
