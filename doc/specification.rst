@@ -358,7 +358,7 @@ The sign-off mutant draw left three survivors. Each is answered below.
 
 The function checks with the gate bench (run ``signoff_mutants_gate``) catch 30 of the 30 drawn mutants and 19 of the 20 in control logic. The top-level bench alone (run ``signoff_mutants``), which is what binds at a release, catches 29 of 30 and 19 of 20. Coverage is 100% of lines and 99.8% of branches in both runs, with one branch of ``rte_coef_table`` not reached.
 
-The scaling register of a column is read in three places only: by ``rte_recon_out`` when ``result_valid`` is high, which is the cycle after ``scale_load``; by the transpose buffer write of word 0, which holds columns 0 to 3 and is always the first of the four writes after ``scale_load``; and by the register transpose of a 4x4 region while its second pass is issued. With the mutant the register of column 2 loads at every edge of the lane clock, so at a read in cycle c it holds what the accumulators and the quarter's mask held in cycle c-1, where the design holds what they held in the cycle s of ``scale_load``. The accumulators change only at an edge where ``product_valid`` is high, and the mask and shift only when the sequencer takes a new round. The property in ``tb/formal/scaling_hold.sv`` states that at every such read either c is s+1, or ``product_valid`` was low and ``scale_mask`` and ``scale_shift`` of quarter 0 stayed unchanged in every cycle from s to c-2. It is proved on ``rte_lane_sequencer`` for both lanes (``sby -f tb/formal/scaling_hold.sby`` from the project root) under three conditions: a reset at the start, supported region sizes, and a result credit only after a result. The proof was seen to fail, with a counterexample at step 15, when the transpose writes of words 1 to 3 were counted as reads, which they are not for column 2. The mutant therefore changes neither a port nor a register that the specification defines, and it remains in the sign-off count as an undecided survivor.
+The scaling register of a column is read in three places only: by ``rte_recon_out`` when ``result_valid`` is high, which is the cycle after ``scale_load``; by the transpose buffer write of word 0, which holds columns 0 to 3 and is always the first of the four writes after ``scale_load``; and by the register transpose of a 4x4 region while its second pass is issued. With the mutant the register of column 2 loads at every edge of the lane clock, so at a read in cycle c it holds what the accumulators and the quarter's mask held in cycle c-1, where the design holds what they held in the cycle s of ``scale_load``. The accumulators change only at an edge where ``product_valid`` is high, and the mask and shift only when the sequencer takes a new round. The property in ``tb/formal/scaling_hold.sv`` states that at every such read either c is s+1, or ``product_valid`` was low and ``scale_mask`` and ``scale_shift`` of quarter 0 stayed unchanged in every cycle from s to c-2. It is proved on ``rte_lane_sequencer`` for both lanes (``sby -f --prefix build/formal/scaling_hold tb/formal/scaling_hold.sby`` from the project root) under three conditions: a reset at the start, supported region sizes, and a result credit only after a result. The proof was seen to fail, with a counterexample at step 15, when the transpose writes of words 1 to 3 were counted as reads, which they are not for column 2. The mutant therefore changes neither a port nor a register that the specification defines, and it remains in the sign-off count as an undecided survivor.
 
 Targets
 -------
