@@ -25,6 +25,14 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# the unit clock gates must stay closed while the engine is parked; this bench
+# reaches the kit's gate cells, which the top-level bench can't
+[[extra_bench]]
+top = "bullhead_rte_gate_tb"
+files = ["model/rte_model_pkg.sv", "tb/rte_tb_pkg.sv", "tb/rte_tb_quantizer.sv", "tb/bullhead_rte_tb.sv", "tb/bullhead_rte_gate_tb.sv"]
+plusargs = ["+test=latency", "+test=workload"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -14,10 +14,22 @@ test-units:
 	$(call sim_test,tests/unit/control/axi_regs/files.f,rte_axi_regs_tb,$(TEST_LOGS)/rte_axi_regs_tb.log)
 	$(call sim_test,tests/unit/control/recon_out/files.f,rte_recon_out_tb,$(TEST_LOGS)/rte_recon_out_tb.log)
 
+# the scaling register's hold property, proved for both lanes; a task passes
+# only with PASS in its status file
+FORMAL_OUT := build/formal
+test-formal:
+	@rm -rf $(FORMAL_OUT) && mkdir -p $(FORMAL_OUT)
+	@sby -f --prefix $(FORMAL_OUT)/scaling_hold tb/formal/scaling_hold.sby > $(FORMAL_OUT)/scaling_hold.log 2>&1 \
+	  || { tail -n 20 $(FORMAL_OUT)/scaling_hold.log; echo "scaling_hold failed, see $(FORMAL_OUT)/scaling_hold.log"; exit 1; }
+	@for task in inverse forward; do \
+	  grep -q '^PASS' $(FORMAL_OUT)/scaling_hold_$$task/status \
+	    || { echo "scaling_hold $$task: no PASS in $(FORMAL_OUT)/scaling_hold_$$task/status"; exit 1; }; \
+	  echo "scaling_hold $$task: proved"; done
+
 # sign-off's function checks on the RTL and the bench, coverage and mutants included
 test-function:
 	signoff run signoff/bullhead_rte.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
-ci-tests: test-model test-units test-function
+ci-tests: test-model test-units test-formal test-function
 
-.PHONY: test-model test-units test-function ci-tests
+.PHONY: test-model test-units test-formal test-function ci-tests
