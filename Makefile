@@ -190,11 +190,13 @@ equivalence: $(STAMPS)/equivalence.$(EQUIV_KEY)
 power-sources: gds
 	@SOURCE_DEF=$(FINAL).def SOURCE_PITCH=24 $(OPENROAD) scripts/power_sources.tcl | grep '^sources\.'
 
-# every stage from synthesis to GDS, then every check of the sign-off command
+# every stage from synthesis to GDS, then every check of the sign-off command;
+# SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 signoff: handoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) check-floorplan own-checks check-views check-lef || status=1; \
 	exit $$status
 
