@@ -2,6 +2,9 @@
 # start, with a tick of 1 ps
 CHECK_SIM = poppy sim --timescale 1ns/1ps --seed 1 --threads $(CHECK_THREADS)
 
+# place and route tool for the checks on DEF, netlist and parasitics
+CHECK_PNR = laypnr -threads $(CHECK_THREADS) -no_splash -exit
+
 # tops, a file of library cells used only where instantiated, and zero-delay
 # netlist runs with the cells' specify blocks off
 check_sim_tops = $(addprefix --top ,$(1))
