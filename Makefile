@@ -168,7 +168,7 @@ timing: timing_func timing_shift
 # floorplan and scan targets held against the placed design
 check_floorplan_KEY := $(call hash,$(detail_place_KEY),scripts/check_floorplan.tcl $(FLOW_COMMON))
 $(STAMPS)/check_floorplan.$(check_floorplan_KEY): | $(STAMPS)/detail_place.$(detail_place_KEY)
-	$(call run_stage,check_floorplan,CHECK_DEF=$(BUILD)/place/placed.def $(OPENROAD) scripts/check_floorplan.tcl,\
+	$(call run_stage,check_floorplan,CHECK_DEF=$(BUILD)/place/placed.def $(PNR) scripts/check_floorplan.tcl,\
 	  grep -q '^check_floorplan: [0-9]* passed$(comma) 0 failed$$' $(LOGS)/check_floorplan.log)
 
 check-floorplan: $(STAMPS)/check_floorplan.$(check_floorplan_KEY)
@@ -188,7 +188,7 @@ equivalence: $(STAMPS)/equivalence.$(EQUIV_KEY)
 # feed points of the supply nets for the sign-off configuration, where the chip
 # grid lands on the block's M9 straps
 power-sources: gds
-	@SOURCE_DEF=$(FINAL).def SOURCE_PITCH=24 $(OPENROAD) scripts/power_sources.tcl | grep '^sources\.'
+	@SOURCE_DEF=$(FINAL).def SOURCE_PITCH=24 $(PNR) scripts/power_sources.tcl | grep '^sources\.'
 
 # every stage from synthesis to GDS, then every check of the sign-off command;
 # SIGNOFF_FLAGS=--release applies the release bars
@@ -236,9 +236,9 @@ flow-faults: detail_place
 	@patch -s -p1 -d $(FAULTS)/open_macro_supply < tests/faults/open_macro_supply.patch
 	$(call expect_failure,open_macro_supply,supply net VDD is not connected,\
 	  FLOW_BUILD=$(FAULTS)/open_macro_supply $(PNR) $(FAULTS)/open_macro_supply/flow/power.tcl)
-	@CHECK_DEF=$(BUILD)/place/placed.def FAULT_DEF=$(FAULTS)/rotated_buffer.def $(OPENROAD) tests/faults/rotated_buffer.tcl > $(FAULTS)/rotated_buffer_make.log 2>&1
+	@CHECK_DEF=$(BUILD)/place/placed.def FAULT_DEF=$(FAULTS)/rotated_buffer.def $(PNR) tests/faults/rotated_buffer.tcl > $(FAULTS)/rotated_buffer_make.log 2>&1
 	$(call expect_failure,rotated_buffer,FAIL .*never turned by 90 degrees,\
-	  CHECK_DEF=$(FAULTS)/rotated_buffer.def $(OPENROAD) scripts/check_floorplan.tcl)
+	  CHECK_DEF=$(FAULTS)/rotated_buffer.def $(PNR) scripts/check_floorplan.tcl)
 	@echo "flow faults: 4 planted, 4 caught"
 
 route-faults: gds

@@ -4,7 +4,7 @@ CHECK_THREADS ?= 4
 CHECK_SECONDS ?= 1800
 CHECKS_OUT ?= build/checks/$(notdir $(BUILD))
 CHECK_PYTHON := python3 -B
-CHECK_OPENROAD = timeout $(CHECK_SECONDS) openroad -threads $(CHECK_THREADS) -no_splash -exit
+CHECK_RUN_PNR = timeout $(CHECK_SECONDS) $(CHECK_PNR)
 CHECK_STA = timeout $(CHECK_SECONDS) sta -no_splash -exit
 CHECK_RUN_SIM = timeout $(CHECK_SECONDS) $(CHECK_SIM)
 
@@ -60,7 +60,7 @@ UTILIZATION_DEF ?= $(BUILD)/place/placed.def
 UTILIZATION_LIMIT ?= 70
 
 utilization = CHECK_LEFS="$(CHECK_LEFS)" UTILIZATION_DEF=$(1) UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
-  $(CHECK_OPENROAD) checks/utilization.tcl
+  $(CHECK_RUN_PNR) checks/utilization.tcl
 
 check-utilization:
 	$(call own_check,utilization,$(call utilization,$(UTILIZATION_DEF)))
@@ -72,7 +72,7 @@ INSERTION_SDC ?= constraints/func.sdc
 INSERTION_LIMIT ?= 350
 
 insertion_delay = INSERTION_LIBS="$(call check_libs,SS)" INSERTION_NETLIST=$(1) INSERTION_SPEF=$(2) \
-  INSERTION_SDC=$(INSERTION_SDC) INSERTION_LIMIT=$(INSERTION_LIMIT) $(CHECK_STA) checks/insertion_delay.tcl
+  INSERTION_SDC=$(INSERTION_SDC) INSERTION_LIMIT=$(INSERTION_LIMIT) $(CHECK_RUN_PNR) checks/insertion_delay.tcl
 
 check-insertion-delay:
 	$(call own_check,insertion_delay,$(call insertion_delay,$(INSERTION_NETLIST),$(INSERTION_SPEF)))
@@ -90,6 +90,8 @@ check-slvt-share:
 # passed through sed script $(3) where one is given; the workload runs once
 # for its windows, then once for each window with the activity recorded from
 # the window's start until a stop at its end
+# the power step stays in OpenSTA, because the place and route tool gives the
+# gated axi_clk tree 1.5 times the activity that the SAIF records
 POWER_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 POWER_SPEF ?= $(BUILD)/final/$(DESIGN).spef
 POWER_SDC ?= constraints/func.sdc
