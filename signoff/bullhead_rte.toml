@@ -70,6 +70,82 @@ built = "$build/views/bullhead_rte.lef"
 committed = "views/bullhead_rte_*.lib"
 built = "$build/views/bullhead_rte_*.lib"
 
+# the project's own checks, each planted again by a release run
+
+[[fault]]
+name = "scan_enable_low"
+build = "sed -i -f tests/faults/checks/scan_enable_low.sed $build/final/bullhead_rte.v"
+command = "make check-scan-shift BUILD=$build CHECK_THREADS=2"
+says = "pattern bits wrong"
+release = true
+needs = ["$build/final/bullhead_rte.v"]
+
+[[fault]]
+name = "unreset_valid"
+patch = "tests/faults/checks/unreset_valid.patch"
+command = "make check-reset-state CHECK_THREADS=2"
+says = "rec_valid unknown in"
+
+[[fault]]
+name = "short_core"
+build = "python3 -B tests/faults/checks/short_core.py $build/place/placed.def $build/place/short_core.def && mv $build/place/short_core.def $build/place/placed.def"
+command = "make check-utilization BUILD=$build CHECK_THREADS=2"
+says = "FAIL  utilization"
+release = true
+needs = ["$build/place/placed.def"]
+
+[[fault]]
+name = "no_clock_parasitics"
+build = "python3 -B tests/faults/checks/drop_clock_parasitics.py $build/final/bullhead_rte.spef $build/final/no_clock.spef && mv $build/final/no_clock.spef $build/final/bullhead_rte.spef"
+command = "make check-insertion-delay BUILD=$build CHECK_THREADS=2"
+says = "loaded nets without parasitics"
+release = true
+needs = ["$build/final/bullhead_rte.v", "$build/final/bullhead_rte.spef"]
+
+[[fault]]
+name = "lanes_slvt"
+build = "sed -i -f tests/faults/checks/lanes_slvt.sed $build/final/bullhead_rte.v"
+command = "make check-slvt-share BUILD=$build"
+says = "FAIL  SLVT"
+release = true
+needs = ["$build/final/bullhead_rte.v"]
+
+[[fault]]
+name = "swapped_windows"
+patch = "tests/faults/checks/swapped_windows.patch"
+command = "make check-idle-power BUILD=$build CHECK_THREADS=2"
+says = "FAIL  parked at"
+release = true
+needs = ["$build/final/bullhead_rte.v", "$build/final/bullhead_rte.spef"]
+
+# floorplan check and flow guards; the stage's stamp is removed so that make
+# runs it again on the planted input
+
+[[fault]]
+name = "rotated_buffer"
+build = "sed -i -f tests/faults/checks/rotated_buffer.sed $build/place/placed.def && rm -f $build/stamps/check_floorplan.*"
+command = "make check-floorplan BUILD=$build THREADS=2"
+says = "oriented MY R270"
+release = true
+needs = ["$build/place/placed.def"]
+
+[[fault]]
+name = "open_macro_supply"
+patch = "tests/faults/open_macro_supply.patch"
+command = "make power BUILD=$build THREADS=2"
+says = "supply net VDD is not connected"
+release = true
+needs = ["$build/floorplan/pins.odb"]
+
+[[fault]]
+name = "macro_without_layout"
+patch = "tests/faults/checks/macro_without_layout.patch"
+build = "rm -f $build/stamps/gds.*"
+command = "make gds BUILD=$build"
+says = "no layout for 2 cells"
+release = true
+needs = ["$build/final/bullhead_rte.def"]
+
 [power]
 workload = "test=workload"
 from_ns = "busy_start_ns"
