@@ -35,8 +35,7 @@ define EQUIV_JOB
 	  echo "budget_wall_s: 900"; } > $(1)/job.yaml
 endef
 
-# pictures and checks on DEF
-OPENROAD = openroad -threads $(THREADS) -no_splash -exit
+# pictures
 OPENROAD_VIEW = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 
 export FLOW_HOOKS := tools/hooks
