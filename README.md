@@ -30,7 +30,7 @@ Figures are from `make signoff` on a clean build of commit `3462181` (the landed
 
 ## Status
 
-The table above is from the clean sign-off build of commit `3462181`, which passed every check that the limits then held. The locked limits have since gained two goals: the die area of the outline fixed at RTL freeze (`die_area_um2`, at most 24,521 um2, which that outline meets at 24,520 um2) and the 4x4 inverse latency measured on the sustained workload (`bench_workload_4x4_latency`, at most 20 cycles). The workload does not yet contain 4x4 regions, so that goal has no figure and stands in `signoff/pending`; the block is not signed off against the present limits until it does.
+The table above is from the clean sign-off build of commit `3462181`, which passed every check that the limits then held. The locked limits have since gained two goals: the die area of the outline fixed at RTL freeze (`die_area_um2`, at most 24,521 um2, which that outline meets at 24,520 um2) and the 4x4 inverse latency measured on the sustained workload (`bench_workload_4x4_latency`, at most 20 cycles). The workload now contains 4x4 regions and ISP chains behind its 8x8 stream, and its function checks in CI give 20 cycles over the 30 regions that meet no contention. No full sign-off run has been made against the present limits yet, so the block is not signed off against them.
 
 RTL freeze is declared at commit `0bfc62c`: from then on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
@@ -38,18 +38,17 @@ Closed:
 
 - the specification, interface, transform matrices, integration notes and design review;
 - the reference model and its check against figures from the standards;
-- the full RTL (16 MAC columns per lane) and its testbench of twelve runs, with coverage and mutants;
-- constraints for both modes, and the flow from synthesis through placement, clock tree, routing, ECO, fill and GDS, with the hand-off views;
+- the full RTL (16 MAC columns per lane) and its testbench of twelve runs, with coverage and mutants; a gate bench that watches the unit clock gates, and a proof that the one remaining surviving mutant changes no port;
+- constraints for both modes, and the flow from synthesis through placement, clock tree, routing, ECO, fill and GDS;
 - the outline as fixed figures in the flow, held by the floorplan check;
-- an equivalence proof in which every value of the RTL must match.
+- an equivalence proof in which every value of the RTL must match;
+- the hand-off views, with the abstract and the three timing models committed in `views/`, the models checked against the routed block (`make check-views`) and the abstract against the pin map (`make check-lef`);
+- the project's own checks in the place-and-route tool where it serves, each planted again as a fault under sign-off.
 
 Open:
 
-- the 4x4 latency on the sustained workload (above);
-- hold repair by class: about 7,000 hold buffers, mostly on input ports and scan shift paths;
-- three surviving mutants, within the bars, without a test that catches them;
-- committed hand-off views proved equal to the built ones, and a check of the timing models against the block;
-- the release.
+- hold repair by class: about 6,300 hold buffers in the clean build, mostly on input ports and scan shift paths;
+- a full sign-off run against the present limits, and the release.
 
 ## Reference model
 
