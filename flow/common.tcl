@@ -192,3 +192,87 @@ proc extract_and_read {spef} {
   write_spef $spef
   read_spef $spef
 }
+
+# hold buffers of the repair, found by their names and classed by the worst
+# early path through each
+proc hold_buffer_class {block name} {
+  set paths [find_timing_paths -path_delay min -scenes [lmap scene [sta::scenes] { $scene name }] \
+    -through [get_pins $name/A] -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return unconstrained
+  }
+  set start [get_full_name [[lindex $paths 0] startpoint]]
+  set end [get_full_name [[lindex $paths 0] endpoint]]
+  foreach pin [list $start $end] {
+    set inst [$block findInst [file dirname $pin]]
+    if {[string first / $pin] >= 0 && $inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      return macro_pins
+    }
+  }
+  if {[string first / $start] < 0} {
+    return input_ports
+  }
+  if {[string first / $end] < 0} {
+    return output_ports
+  }
+  if {[string match */SI $end]} {
+    return scan_shift
+  }
+  return register_to_register
+}
+
+proc write_hold_buffer_report {stage {previous ""}} {
+  set block [ord::get_db_block]
+  set earlier [dict create]
+  if {$previous ne ""} {
+    set file [open [stage_file reports hold_buffers_$previous.txt]]
+    foreach line [split [string trim [read $file]] \n] {
+      dict set earlier [lindex $line 0] 1
+    }
+    close $file
+  }
+
+  set classes {input_ports scan_shift register_to_register macro_pins output_ports unconstrained}
+  foreach class $classes {
+    dict set counts $class 0
+    dict set added $class 0
+    dict set areas $class 0.0
+  }
+  set present [dict create]
+  set list [open [stage_file reports hold_buffers_$stage.txt] w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^hold[0-9]+$} $name]} {
+      continue
+    }
+    set class [hold_buffer_class $block $name]
+    set master [$inst getMaster]
+    dict incr counts $class
+    if {![dict exists $earlier $name]} {
+      dict incr added $class
+    }
+    dict set areas $class [expr {[dict get $areas $class] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    dict set present $name 1
+    puts $list "$name $class [$master getName]"
+  }
+  close $list
+  set removed [llength [lmap name [dict keys $earlier] { expr {[dict exists $present $name] ? [continue] : $name} }]]
+
+  set report [open [stage_file reports hold_buffers_$stage.rpt] w]
+  puts $report [format "%-22s %8s %8s %10s" class present added area_um2]
+  foreach class [concat $classes total] {
+    if {$class eq "total"} {
+      set values [list [dict size $present] [tcl::mathop::+ {*}[dict values $added]] [tcl::mathop::+ {*}[dict values $areas]]]
+    } else {
+      set values [list [dict get $counts $class] [dict get $added $class] [dict get $areas $class]]
+    }
+    puts $report [format "%-22s %8d %8d %10.1f" $class {*}$values]
+  }
+  if {$previous ne ""} {
+    puts $report "removed since $previous: $removed"
+  }
+  close $report
+  set file [open [stage_file reports hold_buffers_$stage.rpt]]
+  puts [read $file]
+  close $file
+}

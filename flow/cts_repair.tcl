@@ -17,5 +17,6 @@ report_design_area
 
 estimate_parasitics -placement
 write_timing_summary cts
+write_hold_buffer_report cts
 
 write_db [stage_file cts repaired.odb]

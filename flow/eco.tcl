@@ -16,6 +16,7 @@ if {$setup_before >= 0 && $hold_before >= $eco_hold_margin} {
   write_db [stage_file route eco.odb]
   file copy -force [stage_file route routed.spef] [stage_file route eco.spef]
   write_timing_summary eco
+  write_hold_buffer_report eco global_route
   exit
 }
 
@@ -77,4 +78,5 @@ write_db [stage_file route eco.odb]
 
 extract_and_read [stage_file route eco.spef]
 write_timing_summary eco
+write_hold_buffer_report eco global_route
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]

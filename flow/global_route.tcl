@@ -25,5 +25,6 @@ report_design_area
 
 estimate_parasitics -global_routing
 write_timing_summary global_route
+write_hold_buffer_report global_route cts
 
 write_db [stage_file route global.odb]
