@@ -2,7 +2,7 @@ source flow/common.tcl
 
 # port budgets count from the mean clock arrival once the tree is built
 set ::clock_tree_built 1
-open_corner_stage cts tree.odb
+open_corner_stage cts ordered.odb
 set_wire_rc -clock -layer $clock_wire_layer
 run_hook cts_repair
 
