@@ -14,7 +14,7 @@ write_timing_summary global_route_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $global_route_hold_margin
 detailed_placement
 global_route -end_incremental
 

@@ -106,17 +106,22 @@ set clock_max_slew 62
 set port_register_hold_slack 0
 set port_register_early_limit 40
 
-# repair after the tree
+# repair after the tree. Placement estimates read hold up to 15 ps better than
+# the global routes, which are repaired again, so no hold margin is kept here.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 0
+
+# repair at global route
+set global_route_hold_margin 3
 
 # routing
 set routing_adjustment 0.2
 set antenna_margin 10
 
-# hold slack that the ECO keeps on the routed design, because the sign-off
-# extraction read hold 2.3 ps below the router's own
-set eco_hold_margin 6
+# hold slack that the ECO keeps on the routed design. Sign-off read hold at
+# most 2.3 ps below the router's own extraction, so 3 ps is kept here and at
+# global route, on top of the 10 ps hold uncertainty of the constraints.
+set eco_hold_margin 3
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
