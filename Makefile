@@ -67,8 +67,7 @@ place: detail_place
 
 # clock tree, routing, the ECO on the routed database, fill
 $(eval $(call layout_stage,cts,detail_place))
-$(eval $(call layout_stage,port_clocks,cts))
-$(eval $(call layout_stage,scan_order,port_clocks))
+$(eval $(call layout_stage,scan_order,cts))
 $(eval $(call layout_stage,cts_repair,scan_order))
 $(eval $(call layout_stage,global_route,cts_repair))
 $(eval $(call layout_stage,detail_route,global_route))

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-open_corner_stage cts ports.odb
+open_corner_stage cts tree.odb
 set_wire_rc -clock -layer $clock_wire_layer
 run_hook scan_order
 

@@ -100,12 +100,6 @@ set clock_sink_cluster 24
 # the tree aims at four fifths of the clock slew limit, 50 ps at the registers
 set clock_max_slew 62
 
-# a register with less hold slack than this from an input port is clocked one
-# buffer earlier, but no earlier than the limit below the mean late arrival at
-# the slow corner, which keeps 10 ps of the 50 ps allowed at port registers
-set port_register_hold_slack 0
-set port_register_early_limit 40
-
 # repair after the tree. Placement estimates read hold up to 15 ps better than
 # the global routes, which are repaired again, so no hold margin is kept here.
 set setup_margin 10
