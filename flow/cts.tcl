@@ -50,7 +50,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 # each macro's clock pins get a buffer of their own, because a pin takes 25 fF,
 # fed from the branch of its unit gate whose arrival plus that buffer's delay
-# comes nearest the mean arrival at the unit's registers
+# comes nearest the target ahead of the mean arrival at the unit's registers
 proc outputs_of {inst} {
   lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]} }
 }
@@ -120,7 +120,7 @@ dict for {key iterms} $groups {
   set gate [$block findInst $gate_name]
   lassign [unit_branches $gate] branches registers
   set arrivals [lmap iterm $registers { pin_arrival $iterm }]
-  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_clock_lead}]
   lassign [centre_of [[lindex $iterms 0] getBBox]] pin_x pin_y
   set feed [nearest_feed $gate $branches $pin_x $pin_y $target $macro_buffer_delay]
   set net [odb::dbNet_create $block "clock_macro_$index"]
@@ -156,7 +156,7 @@ close $report
 estimate_parasitics -placement
 foreach hang $hangs {
   lassign $hang macro_name gate branches iterms buffer pin_x pin_y target
-  puts [format "cts: %s clock at %.1f ps against %.1f at its unit's registers" $macro_name [pin_arrival [lindex $iterms 0]] $target]
+  puts [format "cts: %s clock at %.1f ps against a target of %.1f" $macro_name [pin_arrival [lindex $iterms 0]] $target]
 }
 
 global_connect

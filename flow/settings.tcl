@@ -93,6 +93,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_buffer_delay 25.0
+# the macros ask 50 ps of hold at their inputs and have setup into them and
+# hold out of them to spare, so their clocks are hung this much ahead of the
+# mean arrival at their unit's registers
+set macro_clock_lead 40
 set clock_wire_layer M5
 set clock_trunk_layers M5-M7
 set clock_trunk_length 25
