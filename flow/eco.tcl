@@ -31,7 +31,9 @@ repair_design
 if {$setup_before < 0} {
   repair_timing -setup -setup_margin 0 -skip_buffer_removal
 }
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $hold_delay_cells
 
 # only new and resized cells may move in legalisation
 set locked {}

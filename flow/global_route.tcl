@@ -14,7 +14,9 @@ write_timing_summary global_route_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $global_route_hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 global_route -end_incremental
 

@@ -104,6 +104,11 @@ set clock_sink_cluster 24
 # the tree aims at four fifths of the clock slew limit, 50 ps at the registers
 set clock_max_slew 62
 
+# hold repair may use the kit's delay cells, which the crowded pattern bars
+# elsewhere. One HB4xp67 gives the delay of about 2.6 BUFx2 at 1.4 times the
+# area of one.
+set hold_delay_cells {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # repair after the tree. Placement estimates read hold up to 15 ps better than
 # the global routes, which are repaired again, so no hold margin is kept here.
 set setup_margin 10
