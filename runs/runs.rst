@@ -116,6 +116,16 @@ south edge.
      - 0
      - 332.7
      - 15,024
+   * - `Hold repair by class`_
+     - all units, 58,629 cells
+     - GDS, sign-off of slack, electrical and clocks
+     - 81.6
+     - 0
+     - 8.8
+     - 27 tracks
+     - 0
+     - 331.4
+     - 14,725
    * - `Timing models against the routed block`_
      - all units, 58,629 cells
      - GDS, hand-off views, model and abstract checks
@@ -135,4 +145,5 @@ south edge.
 .. include:: 06_first_route.rst
 .. include:: 07_pin_access.rst
 .. include:: 08_clean_signoff.rst
+.. include:: 09_hold_repair.rst
 .. include:: 10_timing_models.rst
