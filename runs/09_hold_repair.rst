@@ -29,8 +29,9 @@ chains are now stitched again after the tree (stage ``scan_order``). The walk
 goes down the tree, takes the flops of each clock net together, nearest
 neighbour first, and visits the latest branch first. It is then cut into 16
 chains of 772 flops, and the port buffers of ``scan_in`` and ``scan_out`` are
-kept. The chains leave a clock net 1,603 times. The shift paths now take 14
-hold buffers.
+kept. The chains leave a clock net 1,603 times, 1,087 of them onto a net
+that the placement estimates clock no later. The shift paths now take 14 hold
+buffers.
 
 Margins. The flow kept 10 ps of hold after the tree and at global route, and
 6 ps in the ECO, on top of the 10 ps hold uncertainty of the specification.
@@ -217,7 +218,9 @@ the build of the flow as it stood, which was stopped in the clocks group, and
 its insertion from the clean build, whose DEF it repeats. Power comes from the
 project's own idle power check on each build. The hold buffers took little of
 it: the standard cells drew 0.02 mW less while busy with 3,934 fewer of them.
-The project's scan shift check passed on all 16 chains of the new netlist.
+The project's scan shift check passed on all 16 chains of the new netlist. A
+second build of the same sources in another folder wrote the same DEF and GDS
+byte for byte.
 
 Not checked in this run: the other sign-off groups (DRC, LVS, equivalence,
 the RTL check and gate simulation among them) on the new netlist, which has
