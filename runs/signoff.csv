@@ -4,18 +4,19 @@ bullhead_rte,bench_busy_start_ns,1350.5
 bullhead_rte,bench_inverse_4x4_latency,20
 bullhead_rte,bench_lane_cycles_8x8,64
 bullhead_rte,bench_mac_columns,16
-bullhead_rte,bench_parked_end_ns,12798
-bullhead_rte,bench_parked_start_ns,7798
-bullhead_rte,cell_area_um2,10847.2
+bullhead_rte,bench_parked_end_ns,14766
+bullhead_rte,bench_parked_start_ns,9766
+bullhead_rte,bench_workload_4x4_latency,20
+bullhead_rte,cell_area_um2,10676.1
 bullhead_rte,core_area_um2,23830
 bullhead_rte,die_area_um2,24520.1
 bullhead_rte,excepted_endpoints,0
 bullhead_rte,exceptions,2
-bullhead_rte,hold_slack_ns,0.005733
+bullhead_rte,hold_slack_ns,0.008564
 bullhead_rte,lane_cycles_8x8_scaled,64
 bullhead_rte,period_ns,1
-bullhead_rte,power_mw,68.2488
-bullhead_rte,setup_slack_ns,0.05164
+bullhead_rte,power_mw,68.3934
+bullhead_rte,setup_slack_ns,0.088112
 bullhead_rte,synth_cells,58621
 bullhead_rte,timed_endpoints,53694
-bullhead_rte,wire_length_um,413427
+bullhead_rte,wire_length_um,423735
