@@ -14,6 +14,7 @@ test-units:
 	$(call sim_test,tests/unit/control/axi_regs/files.f,rte_axi_regs_tb,$(TEST_LOGS)/rte_axi_regs_tb.log)
 	$(call sim_test,tests/unit/control/recon_out/files.f,rte_recon_out_tb,$(TEST_LOGS)/rte_recon_out_tb.log)
 	$(call sim_test,tests/unit/control/coef_out/files.f,rte_coef_out_tb,$(TEST_LOGS)/rte_coef_out_tb.log)
+	$(call sim_test,tests/unit/control/dq_in/files.f,rte_dq_in_tb,$(TEST_LOGS)/rte_dq_in_tb.log)
 
 # the scaling register's hold property, proved for both lanes; a task passes
 # only with PASS in its status file
