@@ -17,6 +17,7 @@ test-units:
 	$(call sim_test,tests/unit/control/dq_in/files.f,rte_dq_in_tb,$(TEST_LOGS)/rte_dq_in_tb.log)
 	$(call sim_test,tests/unit/control/scoreboard/files.f,rte_scoreboard_tb,$(TEST_LOGS)/rte_scoreboard_tb.log)
 	$(call sim_test,tests/unit/control/residual_in/files.f,rte_residual_in_tb,$(TEST_LOGS)/rte_residual_in_tb.log)
+	$(call sim_test,tests/unit/control/scheduler/files.f,rte_scheduler_tb,$(TEST_LOGS)/rte_scheduler_tb.log)
 
 # the scaling register's hold property, proved for both lanes; a task passes
 # only with PASS in its status file
