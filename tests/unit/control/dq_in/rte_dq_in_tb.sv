@@ -236,7 +236,6 @@ module rte_dq_in_tb;
   initial begin
     int base_taken;
     int base_done;
-    int start_edge;
 
     repeat (4) @(posedge clk);
     #0.1;
@@ -264,14 +263,12 @@ module rte_dq_in_tb;
     // one beat a cycle with the lane always ready
     @(negedge clk);
     base_taken = beats_taken;
-    start_edge = 0;
     fork
       run_regions(40, 0, 100, 0);
       begin
         while (beats_taken == base_taken) @(posedge clk);
         while (source.size() > 0) begin
           @(posedge clk);
-          start_edge++;
           #0.1;
           check(dq_ready, "dq_ready fell with the lane ready");
         end

@@ -74,7 +74,6 @@ module rte_residual_in_tb;
   beat_t pending [SLOTS][$];
   int    outstanding [SLOTS];
   int    release_delay [SLOTS];
-  int    allocated_edges = 0;
 
   // unit model: intake, write register and the block's own count
   beat_t  intake [$];

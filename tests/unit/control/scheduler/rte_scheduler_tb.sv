@@ -190,7 +190,7 @@ module rte_scheduler_tb;
   int allocations = 0;
   int passes = 0;
   int isp_waits = 0;
-  int split_seen [8];
+  int split_seen [7];
   int unsupported_seen = 0;
   int ready_percent = 70;
   int fill_scale = 20;
