@@ -1,7 +1,7 @@
 Bullhead-RTE specification
 ==========================
 
-Bullhead-RTE is the residual tiling and transform engine of the VVC/AVS3 transcoder. The transcoder has eight encoder cores with two engines each, and this block is one engine. It takes a CU of up to 32x32 with its descriptor from the mode-decision loop, tiles it into transform regions, runs the forward transform towards the quantizer and the inverse transform on the dequantized result, and returns the reconstructed residual and a rate-distortion cost for every region. It is hardened as one flat block, ``bullhead_rte``, in ASAP7 at 1.0 GHz, with eight SRAM macros. The requirements estimate about 50,000 placed cells. The frozen RTL synthesizes to 58,621 cells, and the routed block holds 70,683 (clean sign-off build, commit ``3462181``), of which about 7,000 are hold buffers.
+Bullhead-RTE is the residual tiling and transform engine of the VVC/AVS3 transcoder. The transcoder has eight encoder cores with two engines each, and this block is one engine. It takes a CU of up to 32x32 with its descriptor from the mode-decision loop, tiles it into transform regions, runs the forward transform towards the quantizer and the inverse transform on the dequantized result, and returns the reconstructed residual and a rate-distortion cost for every region. It is hardened as one flat block, ``bullhead_rte``, in ASAP7 at 1.0 GHz, with eight SRAM macros. The requirements estimate about 50,000 placed cells. The frozen RTL synthesizes to 58,621 cells, and the routed block holds 66,871 (sign-off build of commit ``3498641``), of which 2,375 are hold buffers.
 
 This specification is the implementation plan. The behaviour at the ports and registers is given in the Bullhead-RTE interface, the matrices and stage shifts in Bullhead-RTE transform matrices, and the chip-level view in the Bullhead-RTE integration notes. The requirements are those of the Bullhead-RTE block implementation specification.
 
@@ -243,7 +243,7 @@ Scheduling and the scoreboard
    * - age
      - an age matrix over the four slots, set at allocation
 
-A slot may issue when it is busy and supported, its next region exists and that region is filled. It is released at the edge after both closed bits hold. What happens to a region after its issue is tracked by the order queue, the lanes and the distortion unit, not by the scoreboard.
+A slot may issue when it is busy and supported, its next region exists and that region is filled. It is released at the edge that takes the later of its two closing events (the residual beat with ``res_last`` or the last cost record), whether the other closed bit was set earlier or at the same edge, so its tag is free from the next cycle. What happens to a region after its issue is tracked by the order queue, the lanes and the distortion unit, not by the scoreboard.
 
 The scheduler issues one region at a time to the forward lane: among the slots that may issue, the oldest. The issue carries the region's tag, index, standard, size and types to the forward lane and the bank read stream, which take it in their own cycles, and pushes the same into the inverse order queue (16 entries, enough for every region in the block). The next issue waits until both have taken the last one, so issues are at least two cycles apart. The inverse lane takes its commands from that queue as soon as an entry is there, ahead of the region's data, because the quantizer returns regions in the order it received them. ``rte_dq_in`` counts w*h/16 beats a region itself, takes the rate from the last beat by that count, and sets ``ERROR.DQ`` when a beat's tag, region or ``dq_last`` disagrees with the queue head and the count. An entry is freed when the distortion unit starts its region.
 
@@ -305,7 +305,7 @@ Port budgets. Input and output delays are counted from the mean clock arrival at
 Floorplan
 ---------
 
-The outline is a 1.6:1 rectangle with the long edges north and south. The frozen netlist has about 8,850 um2 of standard cells after synthesis, and the eight macros occupy 3,930 um2. At 54% utilization the core is then 23,830 um2, or 195.3 x 122.0 um, in a die of 197.4 x 124.2 um. The outline was fixed at RTL freeze from this measured area (RTL freeze, above), and the flow takes it as fixed figures, so that a later change to synthesis or an ECO can't move it. The floorplan stage reports the utilization that results (53.6% for the frozen netlist). Taps, the clock tree, scan and timing repair bring the routed design to 63% of the core.
+The outline is a 1.6:1 rectangle with the long edges north and south. The frozen netlist has about 8,850 um2 of standard cells after synthesis, and the eight macros occupy 3,930 um2. At 54% utilization the core is then 23,830 um2, or 195.3 x 122.0 um, in a die of 197.4 x 124.2 um. The outline was fixed at RTL freeze from this measured area (RTL freeze, above), and the flow takes it as fixed figures, so that a later change to synthesis or an ECO can't move it. The floorplan stage reports the utilization that results (53.6% for the frozen netlist). Taps, the clock tree, scan and timing repair bring the routed design to 62% of the core (sign-off build of commit ``3498641``).
 
 ::
 
