@@ -1,7 +1,7 @@
 Bullhead-RTE integration notes
 ==============================
 
-Bullhead-RTE is delivered as a flat hard block, ``bullhead_rte``, of 197.424 x 124.2 um. Signals inside it route on M2 to M7, and its supply mesh on M8 and M9 forms its power pins. This page gives what the chip level needs beyond the Bullhead-RTE interface: the pins on each edge, the clocking, resets, scan, the power feed, the keep-outs and the views. Figures are from the run recorded as Timing models against the routed block, on the layout of the clean sign-off build, unless another run is named.
+Bullhead-RTE is delivered as a flat hard block, ``bullhead_rte``, of 197.424 x 124.2 um. Signals inside it route on M2 to M7, and its supply mesh on M8 and M9 forms its power pins. This page gives what the chip level needs beyond the Bullhead-RTE interface: the pins on each edge, the clocking, resets, scan, the power feed, the keep-outs and the views. Figures are from the sign-off build of commit ``3498641`` (run record Release 1.0), whose layout the release run repeats, unless another run is named.
 
 Views
 -----
@@ -78,9 +78,9 @@ On the west, east and south edges the order within an edge follows the placement
 Clocks
 ------
 
-The block takes one clock, ``clk`` at 1.0 GHz. Its insertion delay at the slow corner, measured from the ``clk`` pin with the port's driver and 5% OCV, is 291.0 to 329.5 ps at the 12,352 flops (mean 310.1 ps) and at most 332.8 ps at the macros' clock pins. The sibling engine is balanced to the mean. Midway between early and late arrival, which is where the port budgets count from, the register nearest the mean sees 258.7 ps early and 310.6 ps late.
+The block takes one clock, ``clk`` at 1.0 GHz. Its insertion delay at the slow corner, measured from the ``clk`` pin with the port's driver and 5% OCV, is 290.8 to 331.4 ps at the 12,352 flops (mean 310.8 ps). The twelve clock pins of the macros are hung 40 ps ahead of their unit's registers, to take hold repair off the macros' inputs, and see 249.2 to 293.1 ps. The sibling engine is balanced to the mean at the flops. Midway between early and late arrival, which is where the port budgets count from, the register nearest the mean sees 260.3 ps early and 310.4 ps late.
 
-The timing models carry the block's clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, the earliest and latest register arrival without OCV (about 253 and 308 ps at the slow corner for a 25 ps input slew). Every other arc counts from the ``clk`` pin and includes the tree's latency. The models' delay arcs carry no OCV, so the chip's 5% derate on the block instance restores it. The setup and hold arcs already include the block's own derates. Clock uncertainty is the chip's to apply, as for any register.
+The timing models carry the block's clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, the earliest and latest arrival at a register or macro clock pin without OCV (about 218 and 306 ps at the slow corner for a 25 ps input slew, the earliest at a macro). Every other arc counts from the ``clk`` pin and includes the tree's latency. The models' delay arcs carry no OCV, so the chip's 5% derate on the block instance restores it. The setup and hold arcs already include the block's own derates. Clock uncertainty is the chip's to apply, as for any register.
 
 The AXI4-Lite clock is not a port. The block forms ``axi_clk`` from ``clk`` with a clock gate enabled by ``axi_phase`` sampled in a register. The chip keeps its own 500 MHz AXI4-Lite clock, divided from the same source as ``clk``, and drives ``axi_phase`` from a register on ``clk`` that is high during each ``clk`` cycle beginning at a rising edge of that clock. The block's ``axi_clk`` then rises with the chip's AXI4-Lite clock, one ``clk`` period after ``axi_phase`` was sampled high. ``axi_phase`` must keep toggling while ``s_axi_aresetn`` is low, so that the AXI4-Lite reset reaches the slave's registers.
 
@@ -100,7 +100,7 @@ Port budgets
 
 Port timing is budgeted from the mean clock arrival at the block's registers: 400 ps for the quantizer streams, 500 ps for prediction, reset, phase and scan, 450 ps for the reconstruction and cost streams, and 1.1 ns of ``axi_clk`` for AXI4-Lite. Every port goes straight to or from a register inside the block. Each budget assumes a ``BUFx2_ASAP7_75t_R`` driving every input and 5 fF on every output.
 
-``make check-views`` times each model in a wrapper with these budgets and compares every port group with the flat timing of the routed block. The models agree with it within 0.6 ps at every corner. Flat timing, as sign-off reads it, also credits the clock path that a launching register shares with the register whose arrival the output budgets count from. No chip-level path through a model has that path in common, so the chip reads output slack lower by that credit: 13 ps at the slow corner on the core's outputs and 40 ps on the AXI4-Lite outputs, which share the ``axi_clk`` gate.
+``make check-views`` times each model in a wrapper with these budgets and compares every port group with the flat timing of the routed block. The models agree with it within 0.6 ps at every corner and port group. Flat timing, as sign-off reads it, also credits the clock path that a launching register shares with the register whose arrival the output budgets count from. No chip-level path through a model has that path in common, so the chip reads output slack lower by that credit: 13 ps at the slow corner on the core's outputs and 40 ps on the AXI4-Lite outputs, which share the ``axi_clk`` gate.
 
 .. list-table:: worst slack of the chip-level view (ps), from the models
    :header-rows: 1
@@ -111,40 +111,40 @@ Port timing is budgeted from the mean clock arrival at the block's registers: 40
      - setup, fast
      - hold, fast
    * - ``coef_`` out, ``coef_ready`` in
-     - 97.5
-     - 64.3
-     - 332.5
-     - 21.6
+     - 92.6
+     - 66.7
+     - 330.7
+     - 21.9
    * - ``dq_`` in, ``dq_ready`` out
-     - 143.3
-     - 57.0
-     - 366.5
-     - 18.8
+     - 133.3
+     - 55.9
+     - 356.1
+     - 18.0
    * - ``res_``, ``desc_``
-     - 75.5
-     - 51.9
-     - 274.5
-     - 19.8
+     - 107.9
+     - 58.7
+     - 282.9
+     - 23.8
    * - ``rec_``, ``cost_``
-     - 126.0
-     - 78.2
-     - 320.5
-     - 26.0
+     - 137.3
+     - 84.1
+     - 323.0
+     - 29.1
    * - ``s_axi_``
-     - 498.5
-     - 46.2
-     - 681.6
-     - 13.3
+     - 497.5
+     - 37.0
+     - 683.1
+     - 8.8
    * - ``rst_n``, ``axi_phase``
-     - 64.4
-     - 66.8
-     - 259.2
-     - 25.5
+     - 88.7
+     - 62.4
+     - 268.5
+     - 28.1
    * - ``scan_in``, ``scan_out`` (func mode)
-     - 78.4
-     - 52.2
-     - 283.7
-     - 12.6
+     - 113.1
+     - 55.1
+     - 285.5
+     - 18.4
 
 Resets
 ------
@@ -161,7 +161,7 @@ Power
 
 The block's supply pins are the straps of its M8 and M9 mesh, 1.6 um wide, with VDD and VSS alternating every 6 um (16 VDD and 17 VSS straps on M9 running south to north, 10 VDD and 11 VSS straps on M8 running west to east). The chip grid must land on every M9 strap of the block, at least once every 24 um along it, starting 12 um from the strap's south end. Sign-off's IR analysis feeds the block at exactly those points (80 on VDD, 85 on VSS), and ``make power-sources`` writes them into the sign-off configuration.
 
-With these feeds the block's own static drop was 2.0% at full load (sign-off ``ir`` in the run Sign-off from a clean build). The levels' drops add against the 3% limit, so the chip grid may drop at most 1.0% between its supply and the block's feed points.
+With these feeds the block's own static drop was 2.0% at full load (sign-off ``ir``, 14.0 mV of 700 mV, in the sign-off build of commit ``3498641``). The levels' drops add against the 3% limit, so the chip grid may drop at most 1.0% between its supply and the block's feed points.
 
 Routing over the block
 ----------------------

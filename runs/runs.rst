@@ -136,6 +136,16 @@ south edge.
      - 0
      - 332.7
      - 15,024
+   * - `Release 1.0`_
+     - all units, 58,629 cells
+     - GDS, full sign-off under the release bars
+     - 81.6
+     - 0
+     - 8.8
+     - 27 tracks
+     - 0
+     - 331.4
+     - 14,725
 
 .. include:: 01_bring_up.rst
 .. include:: 02_first_rtl.rst
@@ -147,3 +157,4 @@ south edge.
 .. include:: 08_clean_signoff.rst
 .. include:: 09_hold_repair.rst
 .. include:: 10_timing_models.rst
+.. include:: 11_release.rst
