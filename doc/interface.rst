@@ -292,7 +292,9 @@ The cost record of a region and its reconstructed beats leave on separate ports,
 CU tags and slots
 -----------------
 
-The block holds up to four CUs, one in each slot, and the tag is the slot number. A tag is free after reset. It is busy from the acceptance of a descriptor with that tag until both the CU's last cost record (the one with the last bit) and its residual beat with ``res_last`` have been accepted. Prediction offers a descriptor only with a free tag. A descriptor whose tag is busy is accepted and dropped, and sets ``ERROR.TAG``.
+The block holds up to four CUs, one in each slot, and the tag is the slot number. A tag is free after reset. It is busy from the edge that takes a descriptor with that tag until the edge of the later of two closing events: the CU's last cost record (the one with the last bit) is taken, and the CU's residual is closed. The residual is closed when its beat with ``res_last``, or its last beat by count if that comes first, leaves the residual intake. A beat leaves the intake after every beat taken before it, one or more cycles after it is taken, because it waits while the write ahead of it loses its bank. Beats of the CU that follow the closing beat, up to and including ``res_last``, are dropped with ``ERROR.RESIDUAL``.
+
+Prediction offers a descriptor only with a free tag. A descriptor is judged against its tag as it stood when the descriptor was taken: it is dropped, with ``ERROR.TAG``, if its tag's last cost record was not taken at an earlier edge, or if its tag's residual is still open once every residual beat taken at an earlier edge has left the intake. So a ``res_last`` beat taken before the descriptor frees the tag for it even while that beat waits in the intake, and a cost record or a beat taken at the same edge as the descriptor does not. The descriptor waits in the descriptor register until those earlier beats have left the intake, and is processed at the edge after that.
 
 ``desc_ready`` is high while the block is out of reset, ``CONTROL.ENABLE`` is 1 and the descriptor register is empty. It does not depend on the offered tag. The block takes at most one descriptor every two cycles. A descriptor whose tag is busy is only dropped with ``ERROR.TAG``, even if it is also unsupported.
 
@@ -322,14 +324,14 @@ Resets
      - after it
    * - ``rst_n`` low
      - 16 ``clk`` cycles
-     - From the second edge at which ``rst_n`` is sampled low, ``desc_ready``, ``res_ready``, ``dq_ready``, ``coef_valid``, ``rec_valid`` and ``cost_valid`` are low. A beat taken at the first such edge is lost with the beats in flight. The AXI4-Lite slave keeps working. ``STATUS.CORE_RESET`` reads 1, ``ERROR`` and the counts read 0.
-     - every tag is free; the first descriptor may be offered in the first cycle after ``rst_n`` is high and is taken as soon as ``desc_ready`` rises
+     - The core logic is in reset at every edge from R2, the edge after the first edge R1 that samples ``rst_n`` low, to F1, the first edge that samples it high again. ``desc_ready``, ``res_ready``, ``dq_ready``, ``coef_valid``, ``rec_valid`` and ``cost_valid`` are low at every edge from R2 to F1+1. A beat handshaken at R1 enters logic that is not yet in reset, and is lost at R2 with the beats in flight. The AXI4-Lite slave keeps working. ``STATUS.CORE_RESET`` reads 1, and ``ERROR`` and the counts read 0.
+     - every tag is free; a beat or descriptor offered from F1 on is taken from F1+2 at the earliest, as soon as its ready rises
    * - ``s_axi_aresetn`` low
      - 4 ``axi_clk`` cycles, with ``axi_phase`` toggling
-     - From the first ``axi_clk`` edge at which ``s_axi_aresetn`` is sampled low, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A transfer in progress is lost. The core keeps working with ``CONTROL`` at its reset value.
-     - ``CONTROL.ENABLE`` is 1; an access may be offered in the first ``axi_clk`` cycle after the reset
+     - The slave's registers take their reset values at the first ``axi_clk`` edge that samples ``s_axi_aresetn`` low, so ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the next ``axi_clk`` edge to the first edge that samples it high again. As the AXI4 reset rules require, the master drives ``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_arvalid`` low while ``s_axi_aresetn`` is low, so no request is taken during the reset. A transfer in progress is lost. The core keeps working with ``CONTROL`` at its reset value.
+     - ``CONTROL.ENABLE`` is 1; an access may be offered from the first ``axi_clk`` edge that samples ``s_axi_aresetn`` high, and is taken at the next edge at the earliest
 
-No port accepts a transfer while the logic behind it is in reset. A source that keeps a beat offered through a reset gets it taken once the ready rises.
+No streaming port takes or gives a beat at an edge at which the core logic is in reset. A source that keeps a beat offered through a core reset, and had it not taken at R1, gets it taken once the ready rises after the reset. ``rst_n`` is sampled by one register, so the ready at R1 still follows the state before the reset; a gate from ``rst_n`` to the readies would not meet the port budgets (Bullhead-RTE release 1.1 engineering change).
 
 AXI4-Lite clock
 ---------------
@@ -363,7 +365,7 @@ The slave has 32-bit registers at word addresses. It accepts a write (``s_axi_aw
      - ``STATUS``
      - read only
      - 0
-     - bits 3:0 ``SLOT_BUSY`` (tag busy), bit 4 ``FORWARD_BUSY``, bit 5 ``INVERSE_BUSY``, bit 31 ``CORE_RESET`` (``rst_n`` is low)
+     - bits 3:0 ``SLOT_BUSY`` (tag busy, or a descriptor with that tag in the descriptor register), bit 4 ``FORWARD_BUSY``, bit 5 ``INVERSE_BUSY``, bit 31 ``CORE_RESET`` (``rst_n`` is low)
    * - 0x0C
      - ``ERROR``
      - read, write 1 to clear
@@ -414,6 +416,8 @@ Requests that meet
    * - a residual beat for a free tag
      - dropped, ``ERROR.RESIDUAL`` set
    * - ``rst_n`` falls while a stream beat is offered or in flight
-     - the beat is not taken; beats in flight inside the block are lost
+     - a beat handshaken at R1 is lost with the beats in flight inside the block; from R2 to F1+1 no beat is taken or given, and a beat still offered is taken after the reset
+   * - a descriptor whose tag waits for its last cost record, and that record is taken after the descriptor but before the descriptor is processed
+     - the descriptor is dropped and sets ``ERROR.TAG``; the tag is then free
    * - ``s_axi_aresetn`` falls during an AXI4-Lite transfer
      - the response is lost; the master restarts after the reset
