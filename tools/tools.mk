@@ -12,7 +12,7 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 # parallel case stops the check before it runs.
 EQUIV := eqcheck --config job.yaml
 define EQUIV_JOB
-	cp -r $(BUILD)/synth/hints $(1)/in/hints
+	cp -r $(or $(4),$(BUILD))/synth/hints $(1)/in/hints
 	gatesyn ref --top $(DESIGN) --threads $(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	  --findings $(1)/in/reference.v.findings -o $(1)/in/reference.v $(3) > $(LOGS)/reference.log 2>&1
 	@if grep -E '^(x|undriven|full_case|parallel_case) ' $(1)/in/reference.v.findings; then \
