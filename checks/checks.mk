@@ -19,7 +19,8 @@ check_libs = $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 CLOCK_GATE_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
 MACRO_MODELS = $(wildcard rtl/macros/*.sv)
-design_json = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(value if isinstance(value, str) else " ".join(value))')
+DESIGN_JSON ?= design.json
+design_json = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)"))$(1); print(value if isinstance(value, str) else " ".join(value))')
 
 # $(1) name, $(2) command; a check passes when the command exits 0 and the
 # check's own count closes with no failure

@@ -35,6 +35,10 @@ test-formal:
 test-function:
 	signoff run signoff/bullhead_rte.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
-ci-tests: test-model test-units test-formal test-function
+# the same for release 1.1, on the patched copies of the RTL and the bench
+test-eco-function: eco-rtl
+	signoff run signoff/bullhead_rte_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff_eco_function
 
-.PHONY: test-model test-units test-formal test-function ci-tests
+ci-tests: test-model test-units test-formal test-function test-eco-function
+
+.PHONY: test-model test-units test-formal test-function test-eco-function ci-tests
