@@ -294,7 +294,7 @@ CU tags and slots
 
 The block holds up to four CUs, one in each slot, and the tag is the slot number. A tag is free after reset. It is busy from the edge that takes a descriptor with that tag until the edge of the later of two closing events: the CU's last cost record (the one with the last bit) is taken, and the CU's residual is closed. The residual is closed when its beat with ``res_last``, or its last beat by count if that comes first, leaves the residual intake. A beat leaves the intake after every beat taken before it, one or more cycles after it is taken, because it waits while the write ahead of it loses its bank. Beats of the CU that follow the closing beat, up to and including ``res_last``, are dropped with ``ERROR.RESIDUAL``.
 
-Prediction offers a descriptor only with a free tag. A descriptor is judged against its tag as it stood when the descriptor was taken: it is dropped, with ``ERROR.TAG``, if its tag's last cost record was not taken at an earlier edge, or if its tag's residual is still open once every residual beat taken at an earlier edge has left the intake. So a ``res_last`` beat taken before the descriptor frees the tag for it even while that beat waits in the intake, and a cost record or a beat taken at the same edge as the descriptor does not. The descriptor waits in the descriptor register until those earlier beats have left the intake, and is processed at the edge after that.
+Prediction offers a descriptor only with a free tag. A descriptor is judged against its tag as it stood when the descriptor was taken: it is dropped, with ``ERROR.TAG``, if its tag's last cost record was not taken at an earlier edge, or if its tag's residual is still open once every residual beat taken at an earlier edge has left the intake. So a ``res_last`` beat taken before the descriptor frees the tag for it even while that beat waits in the intake, and a cost record or a beat taken at the same edge as the descriptor does not. The descriptor waits in the descriptor register until those earlier beats have left the intake, and is processed at the edge after that. That wait has no fixed bound, because a residual write loses its bank to every forward and distortion read of it. ``ERROR.TAG`` is set when the descriptor is processed, and the residual beats that prediction then sends for a dropped descriptor are judged against the CU in the slot: they are dropped with ``ERROR.RESIDUAL`` if that CU's residual is closed or the slot is free, and are otherwise taken as beats of that CU.
 
 ``desc_ready`` is high while the block is out of reset, ``CONTROL.ENABLE`` is 1 and the descriptor register is empty. It does not depend on the offered tag. The block takes at most one descriptor every two cycles. A descriptor whose tag is busy is only dropped with ``ERROR.TAG``, even if it is also unsupported.
 
@@ -324,14 +324,14 @@ Resets
      - after it
    * - ``rst_n`` low
      - 16 ``clk`` cycles
-     - The core logic is in reset at every edge from R2, the edge after the first edge R1 that samples ``rst_n`` low, to F1, the first edge that samples it high again. ``desc_ready``, ``res_ready``, ``dq_ready``, ``coef_valid``, ``rec_valid`` and ``cost_valid`` are low at every edge from R2 to F1+1. A beat handshaken at R1 enters logic that is not yet in reset, and is lost at R2 with the beats in flight. The AXI4-Lite slave keeps working. ``STATUS.CORE_RESET`` reads 1, and ``ERROR`` and the counts read 0.
+     - The core logic is in reset at every edge from R2, the edge after the first edge R1 that samples ``rst_n`` low, to F1, the first edge that samples it high again. ``desc_ready``, ``res_ready``, ``dq_ready``, ``coef_valid``, ``rec_valid`` and ``cost_valid`` are low at every edge from R2 to F1+1. A beat handshaken at R1 enters logic that is not yet in reset, and is lost at R2 with the beats in flight. The AXI4-Lite slave keeps working. A read accepted at ``axi_clk`` edge E shows the core as it stood after ``clk`` edge E-2, so ``STATUS.CORE_RESET`` reads 1 for reads accepted from R1+2 to F1+1, and ``ERROR``, the counts and the other ``STATUS`` bits read 0 for reads accepted from R2+2 to F1+2. A read accepted at R1+2 shows ``CORE_RESET`` with the values from before the reset.
      - every tag is free; a beat or descriptor offered from F1 on is taken from F1+2 at the earliest, as soon as its ready rises
    * - ``s_axi_aresetn`` low
      - 4 ``axi_clk`` cycles, with ``axi_phase`` toggling
-     - The slave's registers take their reset values at the first ``axi_clk`` edge that samples ``s_axi_aresetn`` low, so ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the next ``axi_clk`` edge to the first edge that samples it high again. As the AXI4 reset rules require, the master drives ``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_arvalid`` low while ``s_axi_aresetn`` is low, so no request is taken during the reset. A transfer in progress is lost. The core keeps working with ``CONTROL`` at its reset value.
+     - The slave's registers take their reset values at A1, the first ``axi_clk`` edge that samples ``s_axi_aresetn`` low, so ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low at every edge from A1+1 to the first edge that samples it high again. The AXI4 reset rules require the master to drive ``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_arvalid`` low while ``s_axi_aresetn`` is low, so no request meets A1. A request that a master still hands over at A1 (one whose valids are cleared only by its own synchronous reset) is lost. A transfer in progress is lost. The core keeps working with ``CONTROL`` at its reset value.
      - ``CONTROL.ENABLE`` is 1; an access may be offered from the first ``axi_clk`` edge that samples ``s_axi_aresetn`` high, and is taken at the next edge at the earliest
 
-No streaming port takes or gives a beat at an edge at which the core logic is in reset. A source that keeps a beat offered through a core reset, and had it not taken at R1, gets it taken once the ready rises after the reset. ``rst_n`` is sampled by one register, so the ready at R1 still follows the state before the reset; a gate from ``rst_n`` to the readies would not meet the port budgets (Bullhead-RTE release 1.1 engineering change).
+No streaming port takes or gives a beat at an edge at which the core logic is in reset. A source that keeps a beat offered through a core reset, and had it not taken at R1, gets it taken once the ready rises after the reset, and the beat is then judged like any beat after the reset: a descriptor with a free tag is allocated, a residual beat whose tag is free is dropped with ``ERROR.RESIDUAL``, and a dequantized beat that arrives while no region is expected sets ``ERROR.DQ`` and leaves the inverse results undefined until the next core reset. So prediction and the quantizer must drop the beats of CUs and regions from before a core reset, and are normally reset with ``rst_n``. ``rst_n`` is sampled by one register, so the ready at R1 still follows the state before the reset; a gate from ``rst_n`` to the readies would not meet the port budgets (Bullhead-RTE release 1.1 engineering change).
 
 AXI4-Lite clock
 ---------------
@@ -389,7 +389,7 @@ The slave has 32-bit registers at word addresses. It accepts a write (``s_axi_aw
 
 The address is taken from bits 7:2, and bits 1:0 are ignored. A write takes effect only in the bytes whose strobe is high. An access to any other address gets the response SLVERR (2) and has no effect, and a read of it returns 0. All other accesses get OKAY (0). Writes to read-only registers have no effect.
 
-``ID`` and ``CONTROL`` are in the AXI4-Lite domain. ``STATUS``, ``ERROR`` and the counts are kept in the core domain and reset by ``rst_n``. A read accepted at ``axi_clk`` edge E returns them as they stood after ``clk`` edge E-2, so it shows every event up to that edge. An event at a port sets its ``ERROR`` bit or count within 64 ``clk`` cycles. Bits that the table does not name read 0.
+``ID`` and ``CONTROL`` are in the AXI4-Lite domain. ``STATUS``, ``ERROR`` and the counts are kept in the core domain and reset by ``rst_n``. A read accepted at ``axi_clk`` edge E returns them as they stood after ``clk`` edge E-2, so it shows every event up to that edge. An event at a port sets its ``ERROR`` bit or count within 64 ``clk`` cycles, except ``ERROR.TAG``, which is set when the descriptor is processed (see CU tags and slots). Bits that the table does not name read 0.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

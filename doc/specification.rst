@@ -247,7 +247,7 @@ A slot may issue when it is busy and supported, its next region exists and that 
 
 The scheduler issues one region at a time to the forward lane: among the slots that may issue, the oldest. The issue carries the region's tag, index, standard, size and types to the forward lane and the bank read stream, which take it in their own cycles, and pushes the same into the inverse order queue (16 entries, enough for every region in the block). The next issue waits until both have taken the last one, so issues are at least two cycles apart. The inverse lane takes its commands from that queue as soon as an entry is there, ahead of the region's data, because the quantizer returns regions in the order it received them. ``rte_dq_in`` counts w*h/16 beats a region itself, takes the rate from the last beat by that count, and sets ``ERROR.DQ`` when a beat's tag, region or ``dq_last`` disagrees with the queue head and the count. An entry is freed when the distortion unit starts its region.
 
-A descriptor is processed in the cycle after it is taken, or later while residual beats taken before it are still being classified, so that a ``res_last`` that frees a tag is seen before a new descriptor for it. Residual data always goes to the position of the block's own count, and a CU's residual closes at ``res_last`` or at its last beat by count, whichever comes first. An early ``res_last`` marks the remaining regions filled so that the slot drains.
+A descriptor is processed in the cycle after it is taken, or later while residual beats taken before it are still being classified, so that a ``res_last`` that frees a tag is seen before a new descriptor for it. From release 1.1, the cost side of the tag is sampled when the descriptor is taken (``held_cost_open``), and while a descriptor with that sample set is held the scoreboard keeps the slot busy, so the tag is judged as it stood at the acceptance. Residual data always goes to the position of the block's own count, and a CU's residual closes at ``res_last`` or at its last beat by count, whichever comes first. An early ``res_last`` marks the remaining regions filled so that the slot drains.
 
 An ISP region's residual depends on the reconstruction of the region before it, so it arrives late and is simply not ready until then. The scheduler needs no rule of its own for it, and other CUs' regions pass it meanwhile. An unsupported descriptor's slot has no regions; its error record is queued in the distortion unit's cost queue at once.
 
@@ -277,14 +277,14 @@ Clocks, resets and modes
 
 The modes are ``func`` and ``shift``. In shift mode ``scan_en`` is high, it opens every clock gate, and ``axi_clk`` is not defined. The AXI4-Lite clock is divided from the same source as the core clock, so the block forms ``axi_clk`` by gating ``clk`` with ``axi_phase`` and both clocks share one tree. Paths between the domains are timed as paths between related clocks, with one core cycle, and need no synchronizer. There is no asynchronous input.
 
-Resets are synchronous and active low, because no ASAP7 scan flop has an asynchronous reset. A synchronous reset reaches only registers whose clock runs, so every unit clock gate's enable includes ``reset_active``, a register that samples ``!rst_n`` on the free-running clock. Once ``rst_n`` is low, every gate opens at the second edge, and the least reset length of 16 cycles leaves room for the deepest gated register group. The ``axi_clk`` gate is the exception: its enable is the registered ``axi_phase`` alone (``scan_en`` at its test pin), so ``axi_clk`` keeps its 2 ns period through a core reset, and the integrator keeps ``axi_phase`` toggling through ``s_axi_aresetn``. The ``axi_phase`` register has no reset.
+Resets are synchronous and active low, because no ASAP7 scan flop has an asynchronous reset. A synchronous reset reaches only registers whose clock runs, so every unit clock gate's enable includes ``reset_active``, a register that samples ``!rst_n`` on the free-running clock. From release 1.1 the core logic is also reset from ``reset_active`` rather than from ``rst_n``, and the stream handshakes are held low while it is set, so that no port takes or gives a beat at an edge at which the logic behind it is in reset (Bullhead-RTE release 1.1 engineering change). ``rst_n`` then reaches only ``reset_active``. Once ``rst_n`` is low, every gate opens at the second edge, and the least reset length of 16 cycles leaves room for the deepest gated register group. The ``axi_clk`` gate is the exception: its enable is the registered ``axi_phase`` alone (``scan_en`` at its test pin), so ``axi_clk`` keeps its 2 ns period through a core reset, and the integrator keeps ``axi_phase`` toggling through ``s_axi_aresetn``. The ``axi_phase`` register has no reset.
 
 Clock gating has two levels. Unit gates sit at the first level below the root: each lane, the coefficient table, the distortion unit and the residual path (intake and banks). A unit gate's enable is the unit's registered busy state, the request that wakes it, and ``reset_active``; it closes when the unit is idle, which is what brings parked power under 15% of full load. Register-group gates, inferred by synthesis from register enables, sit below them. Every gate takes ``scan_en`` as its test enable.
 
 Scan
 ----
 
-Every flop is a scan flop (ASAP7 SDFH) on one of 16 chains whose lengths differ by one flop at most. Flops are swapped after the floorplan and stitched by location after the first global placement. ``scan_en`` is buffered as a tree. The scan ports stand in the RTL from the start, with ``scan_out`` tied low until the chains are stitched.
+Every flop is a scan flop (ASAP7 SDFH) on one of 16 chains whose lengths differ by one flop at most. The register that release 1.1 adds follows ``u_desc_in.held_valid`` on its chain. Flops are swapped after the floorplan and stitched by location after the first global placement. ``scan_en`` is buffered as a tree. The scan ports stand in the RTL from the start, with ``scan_out`` tied low until the chains are stitched.
 
 RTL freeze
 ----------
@@ -300,7 +300,7 @@ CU slots. A CU holds its slot from its residual to its last cost record: about 1
 
 Stage budget. Every flop is an SDFH scan flop. At the slow corner its clock-to-QN is about 125 ps in RVT (94 ps in LVT) and its setup about 37 ps (24 ps). With 30 ps of setup uncertainty and 5% OCV on the logic and on the part of the 350 ps tree that two registers do not share (about 30 ps), a stage has about 735 ps of logic with RVT flops and 778 ps with LVT flops. Synthesis chooses LVT or RVT for each flop by its slack, and SLVT is not used. A MAC column's multiply stage (a radix-4 Booth array of four partial products and a 4:2 compressor) and its accumulate stage (a carry-save add of 29 bits) each fit one stage, and the carry-propagate add is placed in the scaling stage with the shift and clip.
 
-Port budgets. Input and output delays are counted from the mean clock arrival at the registers: 400 ps for the quantizer streams, 500 ps for prediction, 450 ps for reconstruction and cost, and 1.1 ns of ``axi_clk`` for AXI4-Lite. Every port goes straight to or from a register, so a port path has 500 to 600 ps for its wire, and the 256-bit quantizer buses, which converge on the north edge, meet their registers at the edge.
+Port budgets. Input and output delays are counted from the mean clock arrival at the registers: 400 ps for the quantizer streams, 500 ps for prediction, 450 ps for reconstruction and cost, and 1.1 ns of ``axi_clk`` for AXI4-Lite. Every port goes straight to or from a register, so a port path has 500 to 600 ps for its wire, and the 256-bit quantizer buses, which converge on the north edge, meet their registers at the edge. In release 1.1 the six stream handshakes (``desc_ready``, ``res_ready``, ``dq_ready``, ``coef_valid``, ``rec_valid``, ``cost_valid``) pass one AND gate with the core reset, which comes from ``reset_active`` near the middle of the core. From the clock pin of ``reset_active`` they have 470 ps (prediction), 570 ps (quantizer) and 520 ps (reconstruction and cost) less the 30 ps of uncertainty already counted, and about 340 to 440 ps after its clock-to-output for up to 150 um of wire.
 
 Floorplan
 ---------
