@@ -161,7 +161,27 @@ Power
 
 The block's supply pins are the straps of its M8 and M9 mesh, 1.6 um wide, with VDD and VSS alternating every 6 um (16 VDD and 17 VSS straps on M9 running south to north, 10 VDD and 11 VSS straps on M8 running west to east). The chip grid must land on every M9 strap of the block, at least once every 24 um along it, starting 12 um from the strap's south end. Sign-off's IR analysis feeds the block at exactly those points (80 on VDD, 85 on VSS), and ``make power-sources`` writes them into the sign-off configuration.
 
-With these feeds the block's own static drop was 2.0% at full load (sign-off ``ir``, 14.0 mV of 700 mV, in the sign-off build of commit ``3498641``). The levels' drops add against the 3% limit, so the chip grid may drop at most 1.0% between its supply and the block's feed points.
+With these feeds the block's own static drop is 2.0% on VDD (14.0 mV of 700 mV) and 1.5% on VSS (10.2 mV) over the busy window of the sustained workload, both at the inverse lane's second transpose buffer. These figures come from sign-off's ``ir`` check on the release 1.0 build with the configuration of commit ``00c8b9f``. The levels' drops add against the 3% limit, so the chip grid may drop at most 1.0% between its supply and the block's feed points.
+
+The IR analysis takes every macro's Liberty power at the workload's activity and adds the configuration's ``macro_mw`` for its cell. The specification gives 4 mW for each 256x64 bank and 3 mW for each 128x64 buffer at full activity. The release run's power report gives each bank 2.404 to 2.405 mW (2.272 mW internal, 0.003 mW switching and 0.129 mW leakage), where its Liberty power at full activity is 2.82 mW, and each transpose buffer 5.51 to 5.52 mW. The four banks differ by less than 1 uW, so each gets the largest gap to 4 mW, rounded up to 1.60 mW, and carries 4.004 to 4.005 mW. The buffers get nothing, because their Liberty power already exceeds 3 mW. An earlier setting added the gap at full activity (1.18 mW) and left each bank at 3.58 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - worst drop, 1.18 mW added
+     - worst drop, 1.60 mW added
+     - worst drop at a bank, 1.18 / 1.60 mW added
+   * - VDD
+     - 14.027 mV (2.004%)
+     - 14.028 mV (2.004%)
+     - 7.1 / 7.9 mV
+   * - VSS
+     - 10.196 mV (1.457%)
+     - 10.196 mV (1.457%)
+     - 3.3 / 3.7 mV
+
+The first column is the release run's own ``ir`` check and the second the run above, on the same layout and the same activity. The last column is the worst supply pin of the four banks in each run's voltage file. The banks stand in the south band, away from the worst point, so their added power moves the drop there by at most 1 uV.
 
 Routing over the block
 ----------------------
