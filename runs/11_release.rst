@@ -147,7 +147,49 @@ the build of commit ``3498641``, which the release run repeats, passed as
 well, each with 20,273 to 21,762 markers in the rules that stock blocks break.
 The draws overlap, so some windows were never checked.
 
+The run table gives the flow's own setup and hold for this layout (81.6 and
+8.8 ps from the router's extraction) beside sign-off's (88.1 and 8.6 ps).
+
+Global routing of this layout ended with 27 tracks over the adjusted capacity
+on 27 gcell edges, every one of them on M6 and one track over. The repair's
+incremental reroute left 28, and detailed routing started from those routes:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+    M6              510942        158601           31.04%             1 /  0 / 27
+    Total          3335744        758686           22.74%             1 /  0 / 27
+
+    violation type: Horizontal congestion
+            srcs: net:u_fwd_lane._2084_ net:u_fwd_lane.u_sequencer._007_
+            comment: capacity:1 usage:2 congestion:1
+            bbox = (45.0300, 80.9400) - (45.6000, 81.5100) on Layer -
+
+The congestion report that the reroute left names no layer. Its edges lie
+over the inner transpose buffer of each lane, 14 over
+``u_fwd_lane.g_transpose[1]`` (x 39.4 to 47.8 um) and 13 over
+``u_inv_lane.g_transpose[0]`` (x 149.6 to 158.0 um), in five rows at y 75, 81,
+87, 93 and 99 um. The 28th edge is at (65.6, 98.6) in the forward lane's
+logic, where the report gives 10 of 16 tracks used. The tightest area, at 107% of what detailed routing can fill, is
+(149.3, 84.4) to (151.6, 86.6) over the west edge of the inverse lane's
+buffer. The rows are those of the M8 straps (1.6 um wide at y 75.08, 81.08 and
+so on). Over a macro the grid has an M5 strap every 2.16 um, and each one
+meets the M8 strap through a via stack whose M6 landings take the M6 tracks
+under the strap. The buffers block M1 to M4, so a lane net that crosses one
+from west to east has only M6 left there, and one track per gcell edge remains
+under each strap.
+
+Detailed routing was started on these routes because each edge is over the
+capacity that remains after the 20% layer adjustment on M2 to M7, but still
+has free tracks of its own. Global routing therefore ended without an error
+and without ``-allow_congestion``, and the detailed router used the tracks
+that the adjustment holds back. It ended with no violation, and sign-off's
+routing and DRC checks passed on the layout. The earlier routed runs went to
+detailed routing the same way, with 50, 15 and 18 tracks on edges that all had
+free tracks.
+
 Not checked in this run: the macros' timing and power beyond their typical
-Liberty views, which are estimates; power with glitches, since the activity
+Liberty views, which are estimates; the layer of each congested edge after the
+reroute, since no congestion report was run on the route database; power with glitches, since the activity
 comes from a zero-delay simulation; the timing models in the ``shift`` mode
 and against a chip-level clock tree.

@@ -5,16 +5,21 @@ Every run of the flow that decided something has a row here and a record of
 its own. The first four runs stop at placement, and their figures are at the
 slow corner (SS, 0.63 V, 100 C) with ideal clocks and wire estimates from
 placement. Routed runs give setup at the slow corner and hold at the fast one,
-the worse of the two modes, from the extraction of the routed design with the
-clock tree propagated. All runs use 5% OCV on cells and nets, 10% on the macros
-and the uncertainty of the specification. They rest on the macros' typical
-views, so their figures are estimates. Overflow is the density overflow at
-which global placement stopped for a placed run, and for a routed run the
-tracks over the adjusted global routing capacity. DRC is the count of
-violations that the detailed router left. Insertion is the latest clock
-arrival at a register or macro clock pin at the slow corner, late derate
-included. Area is the standard-cell and macro area (taps, buffers and scan
-flops included, fill left out).
+the worse of the two modes, with the clock tree propagated. Their setup and
+hold are given twice. The flow's figures come from the router's own
+extraction of the final routed design, and sign-off's from its slack check on
+its own extraction of the same layout. Sign-off's figures are the ones that
+the design is signed off by. So far sign-off has read setup 4.8 to 6.9 ps
+better and hold 0.2 to 2.3 ps worse than the flow. TNS is the flow's. All runs
+use 5% OCV on cells and nets, 10% on the macros and the uncertainty of the
+specification. They rest on the macros' typical views, so their figures are
+estimates. Overflow is the density overflow at which global placement stopped
+for a placed run, and for a routed run the tracks over the adjusted global
+routing capacity after the first global route, before repair. DRC is the count of violations
+that the detailed router left. Insertion is the latest clock arrival at a
+register or macro clock pin at the slow corner, late derate included. Area is
+the standard-cell and macro area (taps, buffers and scan flops included, fill
+left out).
 
 .. image:: routed.png
 
@@ -29,9 +34,11 @@ south edge.
    * - run
      - RTL
      - stage reached
-     - WNS (ps)
-     - TNS (ps)
-     - hold (ps)
+     - WNS, flow (ps)
+     - WNS, sign-off (ps)
+     - TNS, flow (ps)
+     - hold, flow (ps)
+     - hold, sign-off (ps)
      - overflow
      - DRC
      - insertion (ps)
@@ -40,8 +47,10 @@ south edge.
      - port list and macros only, 1,392 cells
      - detailed placement, early sign-off
      - 64.1
+     - not routed
      - 0
      - -21.3
+     - not routed
      - 0.10
      - not routed
      - ideal
@@ -50,8 +59,10 @@ south edge.
      - all units, 67,333 cells
      - detailed placement
      - -282.5
+     - not routed
      - -133,812
      - -7.4
+     - not routed
      - not recorded
      - not routed
      - ideal
@@ -60,8 +71,10 @@ south edge.
      - all units, 63,734 cells
      - detailed placement, equivalence, early sign-off
      - -44.5
+     - not routed
      - -922.6
      - -8.1
+     - not routed
      - 0.099
      - not routed
      - ideal
@@ -70,8 +83,10 @@ south edge.
      - all units, 57,472 cells
      - detailed placement, equivalence, early sign-off
      - -69.9
+     - not routed
      - -462.8
      - -7.4
+     - not routed
      - 0.099
      - not routed
      - ideal
@@ -80,8 +95,10 @@ south edge.
      - all units, count not recorded
      - clock tree and its repair
      - 41.6
+     - not routed
      - 0
      - 10.0
+     - not routed
      - not recorded
      - not routed
      - 323.9
@@ -90,8 +107,10 @@ south edge.
      - all units, 58,473 cells
      - GDS, first sign-off run
      - 37.6
+     - 42.4
      - 0
      - 8.8
+     - 7.7
      - 50 tracks
      - 0
      - 329.0
@@ -100,8 +119,10 @@ south edge.
      - all units, 58,629 cells
      - GDS, second sign-off run
      - 44.7
+     - 51.6
      - 0
      - 8.0
+     - 5.7
      - 15 tracks
      - 0
      - 331.5
@@ -110,8 +131,10 @@ south edge.
      - all units, 58,629 cells
      - GDS, ECO, sign-off from a clean build
      - 58.1
+     - 63.6
      - 0
      - 10.7
+     - 10.5
      - 18 tracks
      - 0
      - 332.7
@@ -120,8 +143,10 @@ south edge.
      - all units, 58,629 cells
      - GDS, sign-off of slack, electrical and clocks
      - 81.6
+     - 88.1
      - 0
      - 8.8
+     - 8.6
      - 27 tracks
      - 0
      - 331.4
@@ -130,8 +155,10 @@ south edge.
      - all units, 58,629 cells
      - GDS, hand-off views, model and abstract checks
      - 58.1
+     - not run
      - 0
      - 10.7
+     - not run
      - 18 tracks
      - 0
      - 332.7
@@ -140,8 +167,10 @@ south edge.
      - all units, 58,629 cells
      - GDS, full sign-off under the release bars
      - 81.6
+     - 88.1
      - 0
      - 8.8
+     - 8.6
      - 27 tracks
      - 0
      - 331.4
