@@ -129,10 +129,11 @@ workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 
-# 4 mW is asked for each bank, and its Liberty gives 2.82 mW at full activity
-# (1.345 pJ on each clock edge at 1 GHz and 0.13 mW of leakage). The transpose
-# buffers' Liberty exceeds their 3 mW, so they get nothing.
-macro_mw.fakeram_256x64 = 1.18
+# each bank must carry 4 mW. This is added to the bank's Liberty power at the
+# workload's activity (2.404 to 2.405 mW), not at full activity, and it fills
+# the largest gap. The transpose buffers' Liberty exceeds their 3 mW, so they
+# get nothing.
+macro_mw.fakeram_256x64 = 1.60
 
 # from make power-sources
 sources.VDD = [["M9", 189.080, 13.071], ["M9", 189.080, 37.071], ["M9", 189.080, 61.071], ["M9", 189.080, 85.071], ["M9", 189.080, 109.071], ["M9", 177.080, 13.071], ["M9", 177.080, 37.071], ["M9", 177.080, 61.071], ["M9", 177.080, 85.071], ["M9", 177.080, 109.071], ["M9", 165.080, 13.071], ["M9", 165.080, 37.071], ["M9", 165.080, 61.071], ["M9", 165.080, 85.071], ["M9", 165.080, 109.071], ["M9", 153.080, 13.071], ["M9", 153.080, 37.071], ["M9", 153.080, 61.071], ["M9", 153.080, 85.071], ["M9", 153.080, 109.071], ["M9", 141.080, 13.071], ["M9", 141.080, 37.071], ["M9", 141.080, 61.071], ["M9", 141.080, 85.071], ["M9", 141.080, 109.071], ["M9", 129.080, 13.071], ["M9", 129.080, 37.071], ["M9", 129.080, 61.071], ["M9", 129.080, 85.071], ["M9", 129.080, 109.071], ["M9", 117.080, 13.071], ["M9", 117.080, 37.071], ["M9", 117.080, 61.071], ["M9", 117.080, 85.071], ["M9", 117.080, 109.071], ["M9", 105.080, 13.071], ["M9", 105.080, 37.071], ["M9", 105.080, 61.071], ["M9", 105.080, 85.071], ["M9", 105.080, 109.071], ["M9", 93.080, 13.071], ["M9", 93.080, 37.071], ["M9", 93.080, 61.071], ["M9", 93.080, 85.071], ["M9", 93.080, 109.071], ["M9", 81.080, 13.071], ["M9", 81.080, 37.071], ["M9", 81.080, 61.071], ["M9", 81.080, 85.071], ["M9", 81.080, 109.071], ["M9", 69.080, 13.071], ["M9", 69.080, 37.071], ["M9", 69.080, 61.071], ["M9", 69.080, 85.071], ["M9", 69.080, 109.071], ["M9", 57.080, 13.071], ["M9", 57.080, 37.071], ["M9", 57.080, 61.071], ["M9", 57.080, 85.071], ["M9", 57.080, 109.071], ["M9", 45.080, 13.071], ["M9", 45.080, 37.071], ["M9", 45.080, 61.071], ["M9", 45.080, 85.071], ["M9", 45.080, 109.071], ["M9", 33.080, 13.071], ["M9", 33.080, 37.071], ["M9", 33.080, 61.071], ["M9", 33.080, 85.071], ["M9", 33.080, 109.071], ["M9", 21.080, 13.071], ["M9", 21.080, 37.071], ["M9", 21.080, 61.071], ["M9", 21.080, 85.071], ["M9", 21.080, 109.071], ["M9", 9.080, 13.071], ["M9", 9.080, 37.071], ["M9", 9.080, 61.071], ["M9", 9.080, 85.071], ["M9", 9.080, 109.071]]
