@@ -126,3 +126,91 @@ Second review
      - The interface states that ``axi_phase`` is high in the ``clk`` cycle that begins at a rising edge of the 500 MHz clock, so that ``axi_clk`` rises with the next rising edge.
      - bench: the AXI4-Lite master runs on the bench's own 500 MHz clock and checks the response cycle of every access
      - closed: every AXI response checked in runs ``registers`` and ``axi_reset``
+
+Release 1.1 review
+------------------
+
+The engineering change of release 1.1 was reviewed before its patch was written, against the requirements, the specification and the change plan (Bullhead-RTE release 1.1 engineering change). E1 to E4 are the faults of release 1.0 that the change answers, and V1 to V8 were found in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - ``res_ready`` is high, a beat is offered and ``rst_n`` is sampled low at edge R1. The beat is handshaken at R1 while the intake FIFO is reset at R1, so the push is dropped. ``desc_ready`` and ``dq_ready`` behave the same.
+     - high
+     - The core is reset from ``reset_active`` one edge later, and the six stream handshakes are ANDed with it, so no port takes or gives a beat at an edge at which the logic behind it is in reset. A beat can still be taken at R1, into logic that is not yet in reset, and is lost at R2; holding the ready low at R1 needs a gate from ``rst_n`` that does not meet the port limits, so that case stands in the pending list.
+     - bench run ``core_reset`` of the patched testbench: every handshake low from R2 to F1+1, a beat kept offered through each reset
+     - fixed as stated; R1 case open (pending)
+   * - E2
+     - A descriptor with busy tag 0 is taken at X while residual beats wait for their bank, slot 0's last cost record is taken at X+1, and the descriptor is processed at X+3: it is allocated and ``ERROR.TAG`` stays clear. A ``STATUS`` read at ``axi_clk`` edge X+2 for a free tag 2 taken at X shows it free.
+     - medium
+     - Fixed, because the processing delay has no small bound: ``held_cost_open`` samples the cost side at acceptance, the scoreboard keeps the slot busy while such a descriptor is held, and ``SLOT_BUSY`` includes the held tag.
+     - directed tag cases of the patched testbench
+     - see the release 1.1 run record
+   * - E3
+     - The interface frees a tag when both the last cost record and ``res_last`` are taken, while the RTL closes the residual at ``res_last`` or at its last beat by count when the beat leaves the intake. A surplus beat after the count is then a beat for a free tag.
+     - low
+     - The interface states what the RTL does, and the outcome of the surplus beats.
+     - document change
+     - closed
+   * - E4
+     - The IR analysis carried 3.58 mW for each residual bank, because 1.18 mW was added to the bank's power at full activity instead of at the workload's activity (2.40 mW).
+     - medium
+     - 1.60 mW added, so each bank carries 4.00 mW at the workload's activity. The worst drop stays at 2.0%.
+     - sign-off's ``ir`` on both configurations
+     - closed
+   * - V1
+     - The quantizer keeps a dequantized beat of a region from before a core reset offered through it. It is taken after the reset with no region expected, sets ``ERROR.DQ`` and leaves the inverse lane misaligned. A held residual beat of an old CU sets ``ERROR.RESIDUAL``.
+     - high
+     - The interface gives the outcome of each kept beat and requires prediction and the quantizer to drop the beats of CUs and regions from before a core reset (normally by resetting them with ``rst_n``).
+     - document change; bench run ``core_reset``
+     - closed as specified
+   * - V2
+     - A ``STATUS`` read accepted at R1+2 returns the state after R1, where ``CORE_RESET`` is already 1 but the core registers reset only at R2, so ``ERROR`` and the counts show their old values.
+     - medium
+     - The interface gives the windows: ``CORE_RESET`` reads 1 for reads accepted from R1+2 to F1+1, and ``ERROR``, the counts and the other ``STATUS`` bits read 0 from R2+2 to F1+2.
+     - document change
+     - closed as specified
+   * - V3
+     - The six gated handshakes start at ``reset_active`` in the middle of the core and must reach the west, north and east edges within 470 to 570 ps less clock-to-output, which one unrepaired net would miss.
+     - medium
+     - The change allows setup repair on its new nets; the budgets are derived in the specification (Port budgets). Setup slack after the change is given in the run record.
+     - sign-off ``slack``; flat timing of the views
+     - see the release 1.1 run record
+   * - V4
+     - A master whose valids are cleared by its own synchronous reset still offers a request at A1, the first ``axi_clk`` edge that samples ``s_axi_aresetn`` low, and the slave, reset at A1, loses it.
+     - medium
+     - The interface states the AXI4 rule (valids low while ``ARESETn`` is low), that the readies are low from A1+1, and that a request handed over at A1 is lost. A gate from ``s_axi_aresetn`` has no time within the 1.1 ns budgets, so the case stands in the pending list.
+     - bench run ``axi_reset`` of the patched testbench
+     - open (pending)
+   * - V5
+     - Prediction sends the residual of a descriptor that was dropped for a busy tag. The beats are judged against the CU in the slot.
+     - medium
+     - The interface states that they are dropped with ``ERROR.RESIDUAL`` when that CU's residual is closed or the slot is free, and otherwise taken as its beats. The block cannot tell them apart, since a descriptor is offered only with a free tag.
+     - document change
+     - closed as specified
+   * - V6
+     - ``ERROR.TAG`` is set when the descriptor is processed, which has no fixed bound, against the rule that a port event sets its bit within 64 cycles.
+     - low
+     - The interface makes ``ERROR.TAG`` the exception and names when it is set.
+     - document change
+     - closed as specified
+   * - V7
+     - The new register ``held_cost_open`` would be left off the scan chains.
+     - low
+     - It is a scan flop, stitched after ``u_desc_in.held_valid`` on that register's chain.
+     - own scan shift check on the release 1.1 netlist
+     - see the release 1.1 run record
+   * - V8
+     - The plan claimed that one edge of ``rst_n`` low resets the whole core, against the specification's 16-cycle least reset length.
+     - low
+     - The claim was removed; the least length stays 16 cycles.
+     - document change
+     - closed
