@@ -276,7 +276,8 @@ set placed_order [lmap pin [lsort -integer -index 0 $north] { lindex $pin 1 }]
 check "north pins in the quantizer's pin order" [expr {$placed_order eq $order && [llength $order] > 0}] \
   "[llength $order] pins"
 
-# scan chains, traced from scan_in to scan_out through buffers
+# scan chains, traced from scan_in to scan_out through buffers and the
+# inverter pairs that timing repair leaves on a routed layout
 proc loads_of {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -299,7 +300,7 @@ proc next_shift_input {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found $inst
-      } elseif {[regexp {^(BUF|HB)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
@@ -324,7 +325,7 @@ proc reaches_port {net port} {
     }
     foreach iterm [loads_of $net] {
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
