@@ -55,7 +55,7 @@ With R1 the first edge that samples ``rst_n`` low and F1 the first edge that sam
      - runs
      - as in normal operation
 
-A beat taken at R1 enters logic that is not in reset, and it is lost at R2 with the other beats in flight. A source that keeps a beat offered through the reset and has not had it taken at R1 gets it taken at F1+2 or later. ``STATUS.CORE_RESET`` is ``reset_active`` and reads 1 from R1+1 to F1.
+A beat taken at R1 enters logic that is not in reset, and it is lost at R2 with the other beats in flight. A source that keeps a beat offered through the reset and has not had it taken at R1 gets it taken at F1+2 or later. ``STATUS.CORE_RESET`` is ``reset_active``, so it reads 1 for reads accepted from R1+1 to F1.
 
 The ready at R1 cannot be made low by a register: a register that reacts to ``rst_n`` is first updated at R1 itself.
 
@@ -74,15 +74,15 @@ When a descriptor is taken, the block samples whether its tag still waits for it
 Netlist change
 --------------
 
-The change is made on the 1.0 routed database (``final/bullhead_rte.odb``) by ``flow/eco_functional.tcl``, with every existing cell locked:
+The change is made on the 1.0 routed database (``final/bullhead_rte.odb``) by ``flow/eco_functional.tcl``, which finds every object by its register or port name:
 
-- ``rst_n`` drives only the D input of ``reset_active`` through a new inverter, in place of the tail of its old tree.
-- A new buffer drives the root of the old ``rst_n`` tree from the output of ``reset_active``.
-- Six AND gates sit between the handshake registers and the output buffers of ``desc_ready``, ``res_ready``, ``dq_ready``, ``coef_valid``, ``rec_valid`` and ``cost_valid``, fed by a buffered copy of the same output.
-- One register (``u_desc_in.held_cost_open``) and its input multiplexer sample the cost side of the offered tag.
-- An OR gate ahead of each ``slot_busy`` register keeps it set while a held descriptor of that tag has the sample set, and four gates add the held tag to ``STATUS.SLOT_BUSY``.
+- ``rst_n`` drives only the D input of ``reset_active``, through a new inverter ahead of that register's hold buffer, in place of the tail of its old tree.
+- A new buffer drives the root of the old ``rst_n`` tree from the QN output of ``reset_active``, which is the core reset, low while the core is in reset.
+- Six AND gates sit between the handshake registers' inverters and the output buffers of ``desc_ready``, ``res_ready``, ``dq_ready``, ``coef_valid``, ``rec_valid`` and ``cost_valid``, fed by a second buffer of the same output.
+- ``u_desc_in.held_cost_open`` is a scan flop that stores the sample itself, as synthesis stores every register, with its multiplexer on the offered tag. It follows ``u_desc_in.held_valid`` on that register's scan chain.
+- An OR gate ahead of the D input of each ``slot_busy`` register keeps it set while a held descriptor of its tag has the sample set, and an OR gate ahead of each ``STATUS.SLOT_BUSY`` input of the read multiplexer adds the held tag.
 
-Fill is removed only around the new cells, and the new cells are placed with every other cell locked. The nets whose pins changed are routed again, and repair adds hold buffers only where the new paths need them. The ECO is predicted to add about 30 cells besides fill and to route about 40 nets again. Pins, outline, macros, power grid and clock tree are kept, except that ``u_desc_in.held_cost_open`` is a new sink of the tree.
+That is 52 cells. Every cell of 1.0 is locked while they are placed, the fill is taken out and placed again in the same rows, and the nets whose pins changed are routed again. Setup and hold are then taken from an extraction of the changed layout, and a repair round runs only where the new paths miss: in this change one AND gate was sized up for setup, and no hold buffer was needed. The sign-off goals bound the change at the plan's figures, 52 added cells and the nets whose pins change together with those that the router moves beside them (``nets_rerouted``, given in the run record). Pins, outline, macros, power grid and clock tree are kept, except that ``u_desc_in.held_cost_open`` is a new sink of the tree.
 
 Sign-off of the change
 ----------------------

@@ -324,7 +324,7 @@ Resets
      - after it
    * - ``rst_n`` low
      - 16 ``clk`` cycles
-     - The core logic is in reset at every edge from R2, the edge after the first edge R1 that samples ``rst_n`` low, to F1, the first edge that samples it high again. ``desc_ready``, ``res_ready``, ``dq_ready``, ``coef_valid``, ``rec_valid`` and ``cost_valid`` are low at every edge from R2 to F1+1. A beat handshaken at R1 enters logic that is not yet in reset, and is lost at R2 with the beats in flight. The AXI4-Lite slave keeps working. A read accepted at ``axi_clk`` edge E shows the core as it stood after ``clk`` edge E-2, so ``STATUS.CORE_RESET`` reads 1 for reads accepted from R1+2 to F1+1, and ``ERROR``, the counts and the other ``STATUS`` bits read 0 for reads accepted from R2+2 to F1+2. A read accepted at R1+2 shows ``CORE_RESET`` with the values from before the reset.
+     - The core logic is in reset at every edge from R2, the edge after the first edge R1 that samples ``rst_n`` low, to F1, the first edge that samples it high again. ``desc_ready``, ``res_ready``, ``dq_ready``, ``coef_valid``, ``rec_valid`` and ``cost_valid`` are low at every edge from R2 to F1+1. A beat handshaken at R1 enters logic that is not yet in reset, and is lost at R2 with the beats in flight. The AXI4-Lite slave keeps working. A read accepted at ``axi_clk`` edge E shows the core as it stood after ``clk`` edge E-1 (Registers), so ``STATUS.CORE_RESET`` reads 1 for reads accepted from R1+1 to F1, and ``ERROR``, the counts and the other ``STATUS`` bits read 0 for reads accepted from R2+1 to F1+1. A read accepted at R1+1 shows ``CORE_RESET`` with the values from before the reset.
      - every tag is free; a beat or descriptor offered from F1 on is taken from F1+2 at the earliest, as soon as its ready rises
    * - ``s_axi_aresetn`` low
      - 4 ``axi_clk`` cycles, with ``axi_phase`` toggling
@@ -389,7 +389,7 @@ The slave has 32-bit registers at word addresses. It accepts a write (``s_axi_aw
 
 The address is taken from bits 7:2, and bits 1:0 are ignored. A write takes effect only in the bytes whose strobe is high. An access to any other address gets the response SLVERR (2) and has no effect, and a read of it returns 0. All other accesses get OKAY (0). Writes to read-only registers have no effect.
 
-``ID`` and ``CONTROL`` are in the AXI4-Lite domain. ``STATUS``, ``ERROR`` and the counts are kept in the core domain and reset by ``rst_n``. A read accepted at ``axi_clk`` edge E returns them as they stood after ``clk`` edge E-2, so it shows every event up to that edge. An event at a port sets its ``ERROR`` bit or count within 64 ``clk`` cycles, except ``ERROR.TAG``, which is set when the descriptor is processed (see CU tags and slots). Bits that the table does not name read 0.
+``ID`` and ``CONTROL`` are in the AXI4-Lite domain. ``STATUS``, ``ERROR`` and the counts are kept in the core domain and reset by ``rst_n``. A read accepted at ``axi_clk`` edge E returns them as they stood after ``clk`` edge E-1, the ``clk`` edge between E and the ``axi_clk`` edge before it. ``SLOT_BUSY`` and ``CORE_RESET`` change at the edge of their event, so the read shows every descriptor taken and every tag freed up to edge E-1. An event at a port sets its ``ERROR`` bit or count within 64 ``clk`` cycles, except ``ERROR.TAG``, which is set when the descriptor is processed (see CU tags and slots). Bits that the table does not name read 0.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -404,7 +404,7 @@ Requests that meet
    * - an ``ERROR`` bit is set by the core at the ``clk`` edge where a write clears it (the edge after the ``axi_clk`` edge that accepts the write)
      - the bit stays set
    * - a count increments while it is read
-     - the read returns the value after ``clk`` edge E-2, as stated above
+     - the read returns the value after ``clk`` edge E-1, as stated above
    * - ``CONTROL.ENABLE`` is cleared while a descriptor is offered
      - a descriptor already in the descriptor register is processed; ``desc_ready`` is low from the second ``clk`` edge after the write
    * - a residual beat and a forward read or a distortion read on one bank in one cycle
