@@ -173,7 +173,7 @@ The engineering change of release 1.1 was reviewed before its patch was written,
      - document change; bench run ``core_reset``
      - closed as specified
    * - V2
-     - A ``STATUS`` read that returns the state after R1 (accepted at R1+1) finds ``CORE_RESET`` is already 1 but the core registers reset only at R2, so ``ERROR`` and the counts show their old values.
+     - A ``STATUS`` read that returns the state after R1 (accepted at R1+1) finds ``CORE_RESET`` already 1 but the core registers reset only at R2, so ``ERROR`` and the counts show their old values.
      - medium
      - The interface gives the windows: ``CORE_RESET`` reads 1 for reads accepted from R1+1 to F1, and ``ERROR``, the counts and the other ``STATUS`` bits read 0 from R2+1 to F1+1. The rule that a read at E shows the state after ``clk`` edge E-2 was wrong in the 1.0 interface as well: the read data register samples the core registers at E, so it shows the state after E-1, and the interface now says so.
      - document change

@@ -183,14 +183,15 @@ set desc_ready [true_of $desc_ready_n eco_desc_ready_inverter]
 set taken [add_gate $cell_and2 eco_taken Y [list A $desc_valid B $desc_ready]]
 set taken_n [true_of $taken eco_taken_inverter]
 
-# The register keeps the kit's QN-only flop and holds the inverted sample, as
-# synthesis maps every register, so QN is the sample itself.
+# The register stores the sample itself, as synthesis stores every register,
+# so the kit's QN-only flop gives its complement and an inverter the sample.
 set sample_register {u_desc_in.held_cost_open$_DFFE_PP_}
-set held_cost_open [add_net eco_held_cost_open]
-set sample_next_n [add_gate AOI22x1_ASAP7_75t_R eco_held_cost_open_next Y [list A1 $taken A2 $offered_open B1 $taken_n B2 $held_cost_open]]
+set held_cost_open_n [add_net eco_held_cost_open_n]
+set held_cost_open [true_of $held_cost_open_n eco_held_cost_open_inverter]
+set sample_next [add_gate AO22x1_ASAP7_75t_R eco_held_cost_open_next Y [list A1 $taken A2 $offered_open B1 $taken_n B2 $held_cost_open]]
 set register [add_cell SDFHx1_ASAP7_75t_R $sample_register]
-attach [$register findITerm D] $sample_next_n
-attach [$register findITerm QN] $held_cost_open
+attach [$register findITerm D] $sample_next
+attach [$register findITerm QN] $held_cost_open_n
 
 # clock, scan enable and chain from the nearest register of the descriptor
 # intake: the new register follows it on its chain
@@ -207,7 +208,7 @@ if {[llength $chain_next] != 1} {
   fail "eco_functional: [$neighbour getName] drives [llength $chain_next] scan inputs"
 }
 attach [$register findITerm SI] [pin_net [$neighbour findITerm QN]]
-attach [lindex $chain_next 0] $held_cost_open
+attach [lindex $chain_next 0] $held_cost_open_n
 puts "eco_functional: $sample_register follows [$neighbour getName] on its chain, ahead of [[[lindex $chain_next 0] getInst] getName]"
 
 # held tag decoded, while a descriptor is held

@@ -20,3 +20,15 @@ bullhead_rte,setup_slack_ns,0.088112
 bullhead_rte,synth_cells,58621
 bullhead_rte,timed_endpoints,53694
 bullhead_rte,wire_length_um,423735
+bullhead_rte-eco,cell_area_um2,10680.4
+bullhead_rte-eco,core_area_um2,23830
+bullhead_rte-eco,die_area_um2,24520.1
+bullhead_rte-eco,excepted_endpoints,0
+bullhead_rte-eco,exceptions,2
+bullhead_rte-eco,hold_slack_ns,0.00893
+bullhead_rte-eco,period_ns,1
+bullhead_rte-eco,power_mw,68.3981
+bullhead_rte-eco,setup_slack_ns,0.087272
+bullhead_rte-eco,synth_cells,58842
+bullhead_rte-eco,timed_endpoints,53698
+bullhead_rte-eco,wire_length_um,425319
