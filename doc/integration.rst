@@ -38,6 +38,8 @@ Views
 
 Each model is written in a session of its own with one corner loaded, from the ``func`` constraints without their driving cells, so that no arc carries the delay of the port's driver. The block's RTL and the reference model are handed over with the views.
 
+Release 1.1 has views of its own, built by ``make eco-handoff`` into ``build/eco/views`` from the changed layout, with its abstract and timing models committed in ``views/1.1/``. Its abstract is that of 1.0 below the first line, since the change keeps pins, outline and obstructions. Its models have the same arcs as those of 1.0. The six stream handshakes now start at ``reset_active`` and pass one AND gate, so their clock-to-output arcs differ, and the other arcs move by the timing of the changed layout. ``make eco-check-views`` and ``make eco-check-lef`` check them as for 1.0. A chip that uses release 1.1 takes the netlist, GDS, SPEF and models of 1.1 together.
+
 Pins
 ----
 
@@ -150,6 +152,8 @@ Resets
 ------
 
 Both resets are synchronous and active low, and either can be applied alone. There is no required order between them. ``rst_n`` must be held low for at least 16 ``clk`` cycles. ``s_axi_aresetn`` must be held low for at least 4 ``axi_clk`` cycles with ``axi_phase`` toggling. The outcome of each reset is given in the Bullhead-RTE interface (Resets). Both are timed as ordinary inputs (``rst_n`` on ``clk`` with 500 ps, ``s_axi_aresetn`` on ``axi_clk`` with 1.1 ns), so the chip drives them from registers on the same clocks.
+
+From release 1.1, ``rst_n`` reaches only the register ``reset_active``, and the core is reset from that register one edge later. The stream handshakes of the block are low at every edge at which the core is in reset and at the edge after it. A beat that a source hands over at the first edge that samples ``rst_n`` low is still taken, into logic that is not yet in reset, and is lost. Prediction and the quantizer must therefore drop the CUs and regions that are in flight when ``rst_n`` falls, which they normally do by being reset with it. The AXI4-Lite master must hold its valids low while ``s_axi_aresetn`` is low, as the AXI4 reset rules require; a request that it still hands over at the first edge that samples the reset low is lost.
 
 Scan
 ----
