@@ -292,9 +292,9 @@ The cost record of a region and its reconstructed beats leave on separate ports,
 CU tags and slots
 -----------------
 
-The block holds up to four CUs, one in each slot, and the tag is the slot number. A tag is free after reset. It is busy from the edge that takes a descriptor with that tag until the edge of the later of two closing events: the CU's last cost record (the one with the last bit) is taken, and the CU's residual is closed. The residual is closed when its beat with ``res_last``, or its last beat by count if that comes first, leaves the residual intake. A beat leaves the intake after every beat taken before it, one or more cycles after it is taken, because it waits while the write ahead of it loses its bank. Beats of the CU that follow the closing beat, up to and including ``res_last``, are dropped with ``ERROR.RESIDUAL``.
+The block holds up to four CUs, one in each slot, and the tag is the slot number. A tag is free after reset. It is busy from the edge that takes a descriptor with that tag until it is released, at the later of two edges: the edge after the one that takes the CU's last cost record (the one with the last bit), and the edge at which the CU's residual closes. The residual closes when its closing beat (the beat with ``res_last``, or its last beat by count if that comes first) is written into its bank, or, for an unsupported CU, when that beat leaves the residual intake. A beat leaves the intake after every beat taken before it, one or more cycles after it is taken, and is written in the cycle after it leaves or later, because the write waits while it loses its bank. The last cost record of a supported CU always follows its residual, so a supported CU's tag is released at the edge after its last cost record is taken. Beats of the CU that follow the closing beat, up to and including ``res_last``, are dropped with ``ERROR.RESIDUAL``.
 
-Prediction offers a descriptor only with a free tag. A descriptor is judged against its tag as it stood when the descriptor was taken: it is dropped, with ``ERROR.TAG``, if its tag's last cost record was not taken at an earlier edge, or if its tag's residual is still open once every residual beat taken at an earlier edge has left the intake. So a ``res_last`` beat taken before the descriptor frees the tag for it even while that beat waits in the intake, and a cost record or a beat taken at the same edge as the descriptor does not. The descriptor waits in the descriptor register until those earlier beats have left the intake, and is processed at the edge after that. That wait has no fixed bound, because a residual write loses its bank to every forward and distortion read of it. ``ERROR.TAG`` is set when the descriptor is processed, and the residual beats that prediction then sends for a dropped descriptor are judged against the CU in the slot: they are dropped with ``ERROR.RESIDUAL`` if that CU's residual is closed or the slot is free, and are otherwise taken as beats of that CU.
+Prediction offers a descriptor only with a free tag. A descriptor is judged against its tag as it stood when the descriptor was taken: it is dropped, with ``ERROR.TAG``, if its tag's last cost record was taken at the edge before the descriptor's or later (or not at all), or if its tag's residual is still open once every residual beat taken at an earlier edge has left the intake. So the ``res_last`` beat of an unsupported CU, taken before the descriptor, frees the tag for it even while that beat waits in the intake, and a beat taken at the same edge as the descriptor does not. The descriptor waits in the descriptor register until those earlier beats have left the intake, and is processed at the edge after that. That wait has no fixed bound, because a residual write loses its bank to every forward and distortion read of it. ``ERROR.TAG`` is set when the descriptor is processed, and the residual beats that prediction then sends for a dropped descriptor are judged against the CU in the slot: they are dropped with ``ERROR.RESIDUAL`` if that CU's residual is closed or the slot is free, and are otherwise taken as beats of that CU.
 
 ``desc_ready`` is high while the block is out of reset, ``CONTROL.ENABLE`` is 1 and the descriptor register is empty. It does not depend on the offered tag. The block takes at most one descriptor every two cycles. A descriptor whose tag is busy is only dropped with ``ERROR.TAG``, even if it is also unsupported.
 

@@ -237,13 +237,13 @@ Scheduling and the scoreboard
    * - next issue
      - the index of the next region to send to the forward lane
    * - residual closed
-     - the beat with ``res_last`` (or the last beat by count) has been taken
+     - the beat with ``res_last`` (or the last beat by count) has been written into its bank, or dropped for an unsupported CU
    * - cost closed
-     - the CU's last cost record has been accepted at the port
+     - the CU's last cost record has been accepted at the port, seen one edge later
    * - age
      - an age matrix over the four slots, set at allocation
 
-A slot may issue when it is busy and supported, its next region exists and that region is filled. It is released at the edge that takes the later of its two closing events (the residual beat with ``res_last`` or the last cost record), whether the other closed bit was set earlier or at the same edge, so its tag is free from the next cycle. What happens to a region after its issue is tracked by the order queue, the lanes and the distortion unit, not by the scoreboard.
+A slot may issue when it is busy and supported, its next region exists and that region is filled. It is released at the edge at which the later of its two closed bits is set, whether the other was set earlier or at the same edge, so its tag is free from the next cycle. The residual's bit is set at the edge that writes the closing beat (``res_last`` or the last beat by count) into its bank, or, for an unsupported CU, at the edge at which that beat leaves the intake. The cost's bit is set at the edge after the one that takes the last cost record, because the distortion unit registers the handshake before it reports it. What happens to a region after its issue is tracked by the order queue, the lanes and the distortion unit, not by the scoreboard.
 
 The scheduler issues one region at a time to the forward lane: among the slots that may issue, the oldest. The issue carries the region's tag, index, standard, size and types to the forward lane and the bank read stream, which take it in their own cycles, and pushes the same into the inverse order queue (16 entries, enough for every region in the block). The next issue waits until both have taken the last one, so issues are at least two cycles apart. The inverse lane takes its commands from that queue as soon as an entry is there, ahead of the region's data, because the quantizer returns regions in the order it received them. ``rte_dq_in`` counts w*h/16 beats a region itself, takes the rate from the last beat by that count, and sets ``ERROR.DQ`` when a beat's tag, region or ``dq_last`` disagrees with the queue head and the count. An entry is freed when the distortion unit starts its region.
 
