@@ -214,3 +214,15 @@ The engineering change of release 1.1 was reviewed before its patch was written,
      - The claim was removed; the least length stays 16 cycles.
      - document change
      - closed
+   * - B1
+     - Found by the exact register model of the release 1.1 testbench: a descriptor taken at edge 2253 shows in ``SLOT_BUSY`` for a read accepted at 2254, while the interface said that a read at E shows the core after edge E-2.
+     - low
+     - The read data register samples the core registers at E, so a read shows the state after E-1, in 1.0 as well. The interface says so, and the reset windows follow from it.
+     - bench runs ``core_reset``, ``axi_reset`` and ``registers`` of the patched testbench, which read at R1+1, R2+1, F1+1 and F1+2
+     - see the release 1.1 run record
+   * - B2
+     - Found the same way: the last cost record of tag 0 is taken at edge 1569, and a read at 1570 still shows the tag busy, while both documents released the tag at the edge that takes the record.
+     - low
+     - The distortion unit registers the handshake before it reports it, so the cost side closes at the edge after. Both documents now say so, and the descriptor rule counts from that edge.
+     - bench runs ``registers`` and ``errors`` of the patched testbench
+     - see the release 1.1 run record
