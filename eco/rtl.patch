@@ -1,5 +1,5 @@
 diff --git a/rtl/bullhead_rte.sv b/rtl/bullhead_rte.sv
-index 3f7158c..8310112 100644
+index 3f7158c..9f96989 100644
 --- a/rtl/bullhead_rte.sv
 +++ b/rtl/bullhead_rte.sv
 @@ -79,6 +79,7 @@ module bullhead_rte (
@@ -10,7 +10,7 @@ index 3f7158c..8310112 100644
    logic axi_phase_q;
    logic axi_clk;
  
-@@ -217,11 +218,37 @@ module bullhead_rte (
+@@ -217,11 +218,39 @@ module bullhead_rte (
    // control
    logic control_enable;
  
@@ -25,6 +25,8 @@ index 3f7158c..8310112 100644
 +  // descriptor held against a tag that waits for its cost record
 +  logic                  hold_valid;
 +  logic [1:0]            hold_slot;
++  logic                  take_valid;
++  logic [1:0]            take_slot;
 +  logic [SLOTS-1:0]      held_slot_busy;
 +  logic [SLOTS-1:0]      slot_cost_closed;
 +
@@ -48,7 +50,7 @@ index 3f7158c..8310112 100644
    // The phase register has no reset, so axi_clk keeps running through both
    // resets.
    always_ff @(posedge clk) begin
-@@ -238,12 +265,16 @@ module bullhead_rte (
+@@ -238,12 +267,18 @@ module bullhead_rte (
    // descriptors
    rte_desc_in u_desc_in (
      .clk                    (clk),
@@ -63,11 +65,13 @@ index 3f7158c..8310112 100644
 +    .slot_cost_closed       (slot_cost_closed),
 +    .hold_valid             (hold_valid),
 +    .hold_slot              (hold_slot),
++    .take_valid             (take_valid),
++    .take_slot              (take_slot),
 +    .held_slot_busy         (held_slot_busy),
      .intake_count           (intake_count),
      .intake_pop             (intake_pop),
      .intake_hold            (intake_hold),
-@@ -264,7 +295,7 @@ module bullhead_rte (
+@@ -264,7 +299,7 @@ module bullhead_rte (
  
    rte_scoreboard u_scoreboard (
      .clk                 (clk),
@@ -76,18 +80,20 @@ index 3f7158c..8310112 100644
      .allocate_valid      (allocate_valid),
      .allocate_slot       (allocate_slot),
      .allocate_supported  (allocate_supported),
-@@ -274,7 +305,10 @@ module bullhead_rte (
+@@ -274,7 +309,12 @@ module bullhead_rte (
      .issue_valid         (issue_valid),
      .issue_slot          (issue_slot),
      .cost_closed_set     (cost_closed_set),
 +    .hold_valid          (hold_valid),
 +    .hold_slot           (hold_slot),
++    .take_valid          (take_valid),
++    .take_slot           (take_slot),
      .slot_busy           (slot_busy),
 +    .slot_cost_closed    (slot_cost_closed),
      .slot_supported      (slot_supported),
      .slot_issuable       (slot_issuable),
      .slot_next_region    (slot_next_region),
-@@ -284,9 +318,9 @@ module bullhead_rte (
+@@ -284,9 +324,9 @@ module bullhead_rte (
    // residual
    rte_residual_in u_residual_in (
      .clk                 (clk),
@@ -99,7 +105,7 @@ index 3f7158c..8310112 100644
      .res_data            (res_data),
      .res_tag             (res_tag),
      .res_region          (res_region),
-@@ -315,7 +349,7 @@ module bullhead_rte (
+@@ -315,7 +355,7 @@ module bullhead_rte (
  
    rte_residual_banks u_residual_banks (
      .clk                     (clk),
@@ -108,7 +114,7 @@ index 3f7158c..8310112 100644
      .reset_active            (reset_active),
      .scan_en                 (scan_en),
      .write_valid             (write_valid),
-@@ -343,7 +377,7 @@ module bullhead_rte (
+@@ -343,7 +383,7 @@ module bullhead_rte (
    // scheduling
    rte_scheduler u_scheduler (
      .clk                             (clk),
@@ -117,7 +123,7 @@ index 3f7158c..8310112 100644
      .slot_issuable                   (slot_issuable),
      .slot_next_region                (slot_next_region),
      .slot_older                      (slot_older),
-@@ -402,7 +436,7 @@ module bullhead_rte (
+@@ -402,7 +442,7 @@ module bullhead_rte (
      .OUTPUT_CREDITS (OUTPUT_CREDITS)
    ) u_fwd_lane (
      .clk                     (clk),
@@ -126,7 +132,7 @@ index 3f7158c..8310112 100644
      .reset_active            (reset_active),
      .scan_en                 (scan_en),
      .command_valid           (forward_command_valid),
-@@ -438,7 +472,7 @@ module bullhead_rte (
+@@ -438,7 +478,7 @@ module bullhead_rte (
      .OUTPUT_CREDITS (OUTPUT_CREDITS)
    ) u_inv_lane (
      .clk                     (clk),
@@ -135,7 +141,7 @@ index 3f7158c..8310112 100644
      .reset_active            (reset_active),
      .scan_en                 (scan_en),
      .command_valid           (inverse_command_valid),
-@@ -471,7 +505,7 @@ module bullhead_rte (
+@@ -471,7 +511,7 @@ module bullhead_rte (
  
    rte_coef_table u_coef_table (
      .clk                  (clk),
@@ -144,7 +150,7 @@ index 3f7158c..8310112 100644
      .reset_active         (reset_active),
      .scan_en              (scan_en),
      .forward_valid        (forward_table_valid),
-@@ -495,14 +529,14 @@ module bullhead_rte (
+@@ -495,14 +535,14 @@ module bullhead_rte (
      .CREDITS (OUTPUT_CREDITS)
    ) u_coef_out (
      .clk           (clk),
@@ -161,7 +167,7 @@ index 3f7158c..8310112 100644
      .coef_ready    (coef_ready),
      .coef_data     (coef_data),
      .coef_tag      (coef_tag),
-@@ -512,9 +546,9 @@ module bullhead_rte (
+@@ -512,9 +552,9 @@ module bullhead_rte (
  
    rte_dq_in u_dq_in (
      .clk              (clk),
@@ -173,7 +179,7 @@ index 3f7158c..8310112 100644
      .dq_data          (dq_data),
      .dq_rate          (dq_rate),
      .dq_tag           (dq_tag),
-@@ -538,14 +572,14 @@ module bullhead_rte (
+@@ -538,14 +578,14 @@ module bullhead_rte (
      .CREDITS (OUTPUT_CREDITS)
    ) u_recon_out (
      .clk           (clk),
@@ -190,7 +196,7 @@ index 3f7158c..8310112 100644
      .rec_ready     (rec_ready),
      .rec_data      (rec_data),
      .rec_tag       (rec_tag),
-@@ -558,7 +592,7 @@ module bullhead_rte (
+@@ -558,7 +598,7 @@ module bullhead_rte (
  
    rte_distortion u_distortion (
      .clk                (clk),
@@ -199,7 +205,7 @@ index 3f7158c..8310112 100644
      .reset_active       (reset_active),
      .scan_en            (scan_en),
      .head_valid         (distortion_head_valid),
-@@ -583,7 +617,7 @@ module bullhead_rte (
+@@ -583,7 +623,7 @@ module bullhead_rte (
      .allocate_valid     (allocate_valid),
      .allocate_slot      (allocate_slot),
      .allocate_supported (allocate_supported),
@@ -208,7 +214,7 @@ index 3f7158c..8310112 100644
      .cost_ready         (cost_ready),
      .cost_data          (cost_data),
      .cost_closed_set    (cost_closed_set),
-@@ -594,7 +628,7 @@ module bullhead_rte (
+@@ -594,7 +634,7 @@ module bullhead_rte (
    // control and status
    rte_axi_regs u_axi_regs (
      .clk             (clk),
@@ -217,7 +223,7 @@ index 3f7158c..8310112 100644
      .reset_active    (reset_active),
      .axi_clk         (axi_clk),
      .axi_phase_q     (axi_phase_q),
-@@ -620,7 +654,7 @@ module bullhead_rte (
+@@ -620,7 +660,7 @@ module bullhead_rte (
      .rejected        (allocate_valid && !allocate_supported),
      .record_accepted (record_accepted),
      .cu_accepted     (cu_accepted),
@@ -227,44 +233,50 @@ index 3f7158c..8310112 100644
      .inverse_busy    (inverse_busy),
      .control_enable  (control_enable)
 diff --git a/rtl/rte_desc_in.sv b/rtl/rte_desc_in.sv
-index 2bfa7e7..640fefb 100644
+index 2bfa7e7..e87f7de 100644
 --- a/rtl/rte_desc_in.sv
 +++ b/rtl/rte_desc_in.sv
-@@ -10,6 +10,10 @@ module rte_desc_in
+@@ -10,6 +10,12 @@ module rte_desc_in
    input  logic [63:0]                        desc_data,
  
    input  logic [SLOTS-1:0]                   slot_busy,
 +  input  logic [SLOTS-1:0]                   slot_cost_closed,
 +  output logic                               hold_valid,
 +  output logic [1:0]                         hold_slot,
++  output logic                               take_valid,
++  output logic [1:0]                         take_slot,
 +  output logic [SLOTS-1:0]                   held_slot_busy,
    input  logic [1:0]                         intake_count,
    input  logic                               intake_pop,
    output logic                               intake_hold,
-@@ -37,6 +41,8 @@ module rte_desc_in
+@@ -37,6 +43,9 @@ module rte_desc_in
    logic [HELD_BITS-1:0]   held;
    logic [1:0]             residual_wait;
    logic                   consume;
 +  logic [1:0]             offered_tag;
++  logic                   offered_cost_open;
 +  logic                   held_cost_open;
  
    logic [1:0]             tag;
    logic                   standard;
-@@ -97,6 +103,26 @@ module rte_desc_in
+@@ -97,6 +106,29 @@ module rte_desc_in
      end
    end
  
 +  // The tag is judged as it stands when the descriptor is taken. A tag that
-+  // still waits for its last cost record then keeps its slot busy until the
-+  // descriptor is processed and dropped.
++  // still waits for its last cost record then keeps its slot busy from that
++  // edge until the descriptor is processed and dropped.
 +  assign offered_tag = desc_data[DESC_TAG_LSB +: 2];
++  assign offered_cost_open = slot_busy[offered_tag] && !slot_cost_closed[offered_tag];
 +
 +  always_ff @(posedge clk) begin
 +    if (taken) begin
-+      held_cost_open <= slot_busy[offered_tag] && !slot_cost_closed[offered_tag];
++      held_cost_open <= offered_cost_open;
 +    end
 +  end
 +
++  assign take_valid = taken && offered_cost_open;
++  assign take_slot = offered_tag;
 +  assign hold_valid = held_valid && held_cost_open;
 +  assign hold_slot = tag;
 +
@@ -278,22 +290,24 @@ index 2bfa7e7..640fefb 100644
    assign tag = held[DESC_TAG_LSB +: 2];
    assign standard = held[DESC_STD_BIT];
 diff --git a/rtl/rte_scoreboard.sv b/rtl/rte_scoreboard.sv
-index 3509b51..4b15c45 100644
+index 3509b51..cf4fcb4 100644
 --- a/rtl/rte_scoreboard.sv
 +++ b/rtl/rte_scoreboard.sv
-@@ -14,8 +14,11 @@ module rte_scoreboard
+@@ -14,8 +14,13 @@ module rte_scoreboard
    input  logic                            issue_valid,
    input  logic [1:0]                      issue_slot,
    input  logic [SLOTS-1:0]                cost_closed_set,
 +  input  logic                            hold_valid,
 +  input  logic [1:0]                      hold_slot,
++  input  logic                            take_valid,
++  input  logic [1:0]                      take_slot,
  
    output logic [SLOTS-1:0]                slot_busy,
 +  output logic [SLOTS-1:0]                slot_cost_closed,
    output logic [SLOTS-1:0]                slot_supported,
    output logic [SLOTS-1:0]                slot_issuable,
    output logic [SLOTS-1:0][1:0]           slot_next_region,
-@@ -31,10 +34,12 @@ module rte_scoreboard
+@@ -31,10 +36,12 @@ module rte_scoreboard
      logic allocate_here;
      logic residual_done;
      logic cost_done;
@@ -302,11 +316,11 @@ index 3509b51..4b15c45 100644
      assign allocate_here = allocate_valid && (allocate_slot == 2'(slot));
      assign residual_done = residual_closed[slot] || residual_closed_set[slot];
      assign cost_done = cost_closed[slot] || cost_closed_set[slot];
-+    assign hold_here = hold_valid && (hold_slot == 2'(slot));
++    assign hold_here = (hold_valid && (hold_slot == 2'(slot))) || (take_valid && (take_slot == 2'(slot)));
  
      // slot state
      always_ff @(posedge clk) begin
-@@ -59,7 +64,7 @@ module rte_scoreboard
+@@ -59,7 +66,7 @@ module rte_scoreboard
          if (issue_valid && issue_slot == 2'(slot)) begin
            next_issue[slot] <= next_issue[slot] + 3'd1;
          end
@@ -315,7 +329,7 @@ index 3509b51..4b15c45 100644
            slot_busy[slot] <= 1'b0;
          end
        end
-@@ -73,6 +78,8 @@ module rte_scoreboard
+@@ -73,6 +80,8 @@ module rte_scoreboard
                                && filled[slot][next_issue[slot][1:0]];
    end
  

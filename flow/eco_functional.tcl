@@ -220,14 +220,19 @@ foreach slot {0 1 2 3} {
   lappend held_here [add_gate AND3x1_ASAP7_75t_R eco_held_slot$slot Y [list A $held_valid B $bit1 C $bit0]]
 }
 
-# each slot_busy register kept set while a held descriptor of its tag has the
-# sample set, and never against the reset
+# each slot_busy register kept set from the edge that takes a descriptor of
+# its tag with the sample set, and while that descriptor is held, never
+# against the reset
 set hold [add_gate AND3x1_ASAP7_75t_R eco_hold_valid Y [list A $held_valid B $held_cost_open C $core_reset_n]]
+set taken_live [add_gate $cell_and2 eco_taken_live Y [list A $taken B $core_reset_n]]
 foreach slot {0 1 2 3} {
   set name "u_scoreboard.slot_busy\[$slot\]\$_SDFFE_PP0P_"
   set d_pin [find_pin $name D]
   set keep [add_gate AND3x1_ASAP7_75t_R eco_slot_keep$slot Y [list A $hold B [lindex $busy $slot] C [lindex $held_here $slot]]]
-  set next [add_gate $cell_or2 eco_slot_busy${slot}_next Y [list A [pin_net $d_pin] B $keep]]
+  set bit0 [expr {$slot & 1 ? [lindex $tag_in 0] : [lindex $tag_in_n 0]}]
+  set bit1 [expr {$slot & 2 ? [lindex $tag_in 1] : [lindex $tag_in_n 1]}]
+  set take [add_gate AND4x1_ASAP7_75t_R eco_slot_take$slot Y [list A $taken_live B [lindex $cost_open $slot] C $bit1 D $bit0]]
+  set next [add_gate OR3x1_ASAP7_75t_R eco_slot_busy${slot}_next Y [list A [pin_net $d_pin] B $keep C $take]]
   attach $d_pin $next
 }
 
