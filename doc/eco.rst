@@ -69,7 +69,7 @@ Descriptor tag
 
 The tag of a descriptor is judged when it is processed, which is the cycle after it is taken, or later while residual beats taken before it are still waiting for their bank. A waiting residual write loses to every forward and distortion read of its bank, so the delay depends on the read traffic and has no small bound. A tested bound is therefore not given, and the fault is corrected instead.
 
-When a descriptor is taken, the block samples whether its tag still waits for its last cost record (slot busy and cost not closed) into ``held_cost_open``. While a descriptor with that sample set is held, the scoreboard keeps its slot busy even if the last cost record arrives, so the descriptor is processed against a busy tag, dropped and counted in ``ERROR.TAG``, and the slot is released at the edge after. The residual side needs no sample, because every beat taken before the descriptor has left the intake by the time it is processed, and beats taken after it wait. ``STATUS.SLOT_BUSY`` also shows the tag of a held descriptor as busy, from the edge after it is taken, so a read shows the tag busy from the acceptance.
+When a descriptor is taken, the block samples whether its tag still waits for its last cost record (slot busy and cost not closed) into ``held_cost_open``. From the edge that takes a descriptor with that sample set, and while it is held, the scoreboard keeps its slot busy even if the last cost record arrives, so the descriptor is processed against a busy tag, dropped and counted in ``ERROR.TAG``, and the slot is released at the edge after. The residual side needs no sample, because every beat taken before the descriptor has left the intake by the time it is processed, and beats taken after it wait. ``STATUS.SLOT_BUSY`` also shows the tag of a held descriptor as busy, from the edge after it is taken, so a read shows the tag busy from the acceptance.
 
 Netlist change
 --------------
@@ -80,9 +80,9 @@ The change is made on the 1.0 routed database (``final/bullhead_rte.odb``) by ``
 - A new buffer drives the root of the old ``rst_n`` tree from the QN output of ``reset_active``, which is the core reset, low while the core is in reset.
 - Six AND gates sit between the handshake registers' inverters and the output buffers of ``desc_ready``, ``res_ready``, ``dq_ready``, ``coef_valid``, ``rec_valid`` and ``cost_valid``, fed by a second buffer of the same output.
 - ``u_desc_in.held_cost_open`` is a scan flop that stores the sample itself, as synthesis stores every register, with its multiplexer on the offered tag. It follows ``u_desc_in.held_valid`` on that register's scan chain.
-- An OR gate ahead of the D input of each ``slot_busy`` register keeps it set while a held descriptor of its tag has the sample set, and an OR gate ahead of each ``STATUS.SLOT_BUSY`` input of the read multiplexer adds the held tag.
+- An OR gate ahead of the D input of each ``slot_busy`` register keeps it set from the edge that takes a descriptor of its tag with the sample set, and while that descriptor is held. An OR gate ahead of each ``STATUS.SLOT_BUSY`` input of the read multiplexer adds the held tag.
 
-That is 52 cells. Every cell of 1.0 is locked while they are placed, the fill is taken out and placed again in the same rows, and the nets whose pins changed are routed again. Setup and hold are then taken from an extraction of the changed layout, and a repair round runs only where the new paths miss: in this change one AND gate was sized up for setup, and no hold buffer was needed. The sign-off goals bound the change at the plan's figures, 52 added cells and the nets whose pins change together with those that the router moves beside them (``nets_rerouted``, given in the run record). Pins, outline, macros, power grid and clock tree are kept, except that ``u_desc_in.held_cost_open`` is a new sink of the tree.
+That is 57 cells. Every cell of 1.0 is locked while they are placed, the fill is taken out and placed again in the same rows, and the nets whose pins changed are routed again. Setup and hold are then taken from an extraction of the changed layout, and a repair round runs only where the new paths miss: in this change ``reset_active`` was sized up for setup, and no hold buffer was needed. The sign-off goals bound the change at the plan's figures: 57 added cells, and at most 100 nets routed again (86 whose pins change, and a few that the router moves beside them). Pins, outline, macros, power grid and clock tree are kept, except that ``u_desc_in.held_cost_open`` is a new sink of the tree.
 
 Sign-off of the change
 ----------------------

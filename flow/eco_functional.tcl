@@ -222,9 +222,10 @@ foreach slot {0 1 2 3} {
 
 # each slot_busy register kept set from the edge that takes a descriptor of
 # its tag with the sample set, and while that descriptor is held, never
-# against the reset
-set hold [add_gate AND3x1_ASAP7_75t_R eco_hold_valid Y [list A $held_valid B $held_cost_open C $core_reset_n]]
-set taken_live [add_gate $cell_and2 eco_taken_live Y [list A $taken B $core_reset_n]]
+# against the reset, which is taken from the root of the reset tree to keep
+# the load of reset_active low
+set hold [add_gate AND3x1_ASAP7_75t_R eco_hold_valid Y [list A $held_valid B $held_cost_open C $root_net]]
+set taken_live [add_gate $cell_and2 eco_taken_live Y [list A $taken B $root_net]]
 foreach slot {0 1 2 3} {
   set name "u_scoreboard.slot_busy\[$slot\]\$_SDFFE_PP0P_"
   set d_pin [find_pin $name D]

@@ -19,14 +19,15 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_desc_in.held_cost_open$_DFFE_PP_"]
 reason = "u_desc_in.held_cost_open is the one register that the change adds, a new sink of the clock tree"
 
-# the figures that the change predicts
+# the change as planned: 57 cells, 86 nets whose pins change and a few that
+# the router moves beside them
 [[goal]]
 figure = "cells_added"
-max = 80
+max = 57
 
 [[goal]]
 figure = "nets_rerouted"
-max = 160
+max = 100
 
 [[mode]]
 name = "func"
