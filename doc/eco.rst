@@ -82,7 +82,7 @@ The change is made on the 1.0 routed database (``final/bullhead_rte.odb``) by ``
 - ``u_desc_in.held_cost_open`` is a scan flop that stores the sample itself, as synthesis stores every register, with its multiplexer on the offered tag. It follows ``u_desc_in.held_valid`` on that register's scan chain.
 - An OR gate ahead of the D input of each ``slot_busy`` register keeps it set from the edge that takes a descriptor of its tag with the sample set, and while that descriptor is held. An OR gate ahead of each ``STATUS.SLOT_BUSY`` input of the read multiplexer adds the held tag.
 
-That is 57 cells. Every cell of 1.0 is locked while they are placed, the fill is taken out and placed again in the same rows, and the nets whose pins changed are routed again. Setup and hold are then taken from an extraction of the changed layout, and a repair round runs only where the new paths miss: in this change ``reset_active`` was sized up for setup, and no hold buffer was needed. The sign-off goals bound the change at the plan's figures: 57 added cells, and at most 100 nets routed again (86 whose pins change, and a few that the router moves beside them). Pins, outline, macros, power grid and clock tree are kept, except that ``u_desc_in.held_cost_open`` is a new sink of the tree.
+That is 57 cells. Every cell of 1.0 is locked while they are placed, the fill is taken out and placed again in the same rows, and the nets whose pins changed are routed again. Setup and hold are then taken from an extraction of the changed layout, and a repair round runs only where the new paths miss. This change needed none: the routed layout met setup by 71.0 ps and hold by 8.8 ps in the flow's own timing. The sign-off goals bound the change at the plan's figures: 57 added cells, and at most 100 nets routed again (86 whose pins change, and a few that the router moves beside them). Pins, outline, macros, power grid and clock tree are kept, except that ``u_desc_in.held_cost_open`` is a new sink of the tree.
 
 Sign-off of the change
 ----------------------
