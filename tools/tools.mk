@@ -35,6 +35,28 @@ define EQUIV_JOB
 	  echo "budget_wall_s: 900"; } > $(1)/job.yaml
 endef
 
+# equivalence of a netlist ($(2)) with another netlist of the same cells
+# ($(3)), in folder $(1), with the black boxes of a reference ($(4)), such as a
+# netlist changed on its layout against the synthesis of the changed RTL.
+# Registers pair by what they do, so their names need not match.
+define EQUIV_NETLIST_JOB
+	@{ echo "input_paths:"; \
+	  echo "  - ['$(3)', '$(4)']"; \
+	  echo "  - ['$(2)', '$(4)']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(strip $(SLOW_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: false"; \
+	  echo "clock: ['clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "report_json: report.json"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 900"; } > $(1)/job.yaml
+endef
+
 # pictures
 OPENROAD_VIEW = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 
