@@ -278,14 +278,22 @@ eco-own-checks: eco-functional eco-rtl
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_BUILD)/design.json \
 	  RESET_RTL="$(ECO_BUILD)/rtl/rte_pkg.sv $(ECO_RTL)" RTL="$(ECO_BUILD)/rtl/rte_pkg.sv $(ECO_RTL)" own-checks
 
-# equivalence of the changed netlist with the patched RTL
+# equivalence of the changed netlist with the patched RTL, in two steps: the
+# patched synthesis against the RTL, with the hints of that synthesis, then the
+# changed netlist against that synthesis. The changed netlist keeps the names
+# and structure of the 1.0 synthesis, which the hints of neither synthesis
+# reach from the patched RTL.
 ECO_EQUIV_DIR := $(shell mkdir -p $(ECO_BUILD) && realpath $(ECO_BUILD))/equivalence
 eco_equivalence_KEY := $(call hash,$(eco_functional_KEY) $(eco_synth_KEY),scripts/remove_ports.py tools/tools.mk)
 $(STAMPS)/eco_equivalence.$(eco_equivalence_KEY): | $(STAMPS)/eco_functional.$(eco_functional_KEY) $(STAMPS)/eco_synth.$(eco_synth_KEY)
-	@rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in
-	python3 scripts/remove_ports.py scan_out < $(ECO_FINAL).v > $(ECO_EQUIV_DIR)/in/eco.v
-	$(call EQUIV_JOB,$(ECO_EQUIV_DIR),in/eco.v,$(ECO_BUILD)/rtl/rte_pkg.sv $(ECO_RTL),$(ECO_BUILD))
-	$(call run_stage,eco_equivalence,cd $(ECO_EQUIV_DIR) && $(EQUIV))
+	@rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/synthesis/in $(ECO_EQUIV_DIR)/change/in
+	python3 scripts/remove_ports.py scan_out < $(ECO_BUILD)/synth/$(DESIGN).v > $(ECO_EQUIV_DIR)/synthesis/in/synthesis.v
+	$(call EQUIV_JOB,$(ECO_EQUIV_DIR)/synthesis,in/synthesis.v,$(ECO_BUILD)/rtl/rte_pkg.sv $(ECO_RTL),$(ECO_BUILD))
+	$(call run_stage,eco_equivalence_synthesis,cd $(ECO_EQUIV_DIR)/synthesis && $(EQUIV))
+	python3 scripts/remove_ports.py scan_out < $(ECO_FINAL).v > $(ECO_EQUIV_DIR)/change/in/changed.v
+	cp $(ECO_EQUIV_DIR)/synthesis/in/synthesis.v $(ECO_EQUIV_DIR)/synthesis/in/reference.v.boxes $(ECO_EQUIV_DIR)/change/in/
+	$(call EQUIV_NETLIST_JOB,$(ECO_EQUIV_DIR)/change,in/changed.v,in/synthesis.v,in/reference.v.boxes)
+	$(call run_stage,eco_equivalence,cd $(ECO_EQUIV_DIR)/change && $(EQUIV))
 
 eco-equivalence: $(STAMPS)/eco_equivalence.$(eco_equivalence_KEY)
 
@@ -294,14 +302,14 @@ eco-equivalence: $(STAMPS)/eco_equivalence.$(eco_equivalence_KEY)
 # SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-signoff: handoff eco-handoff eco-equivalence
+signoff: handoff eco-handoff
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1_0.log 2>&1 & release_1_0=$$!; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) -D eco=$(ECO_BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$release_1_0 || status=1; \
 	echo "== release 1.0"; tail -n 40 $(BUILD)/signoff_1_0.log; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) check-floorplan own-checks check-views check-lef || status=1; \
-	$(MAKE) --no-print-directory BUILD=$(BUILD) eco-check-floorplan eco-own-checks eco-check-views eco-check-lef || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) eco-check-floorplan eco-own-checks eco-check-views eco-check-lef eco-equivalence || status=1; \
 	exit $$status
 
 # the sign-off command's early checks on the placed DEF
