@@ -15,20 +15,29 @@ bullhead_rte,exceptions,2
 bullhead_rte,hold_slack_ns,0.008564
 bullhead_rte,lane_cycles_8x8_scaled,64
 bullhead_rte,period_ns,1
-bullhead_rte,power_mw,68.3934
+bullhead_rte,power_mw,70.0734
 bullhead_rte,setup_slack_ns,0.088112
 bullhead_rte,synth_cells,58621
 bullhead_rte,timed_endpoints,53694
 bullhead_rte,wire_length_um,423735
-bullhead_rte-eco,cell_area_um2,10680.4
+bullhead_rte-eco,bench_busy_end_ns,6332.5
+bullhead_rte-eco,bench_busy_start_ns,1350.5
+bullhead_rte-eco,bench_inverse_4x4_latency,20
+bullhead_rte-eco,bench_lane_cycles_8x8,64
+bullhead_rte-eco,bench_mac_columns,16
+bullhead_rte-eco,bench_parked_end_ns,14766
+bullhead_rte-eco,bench_parked_start_ns,9766
+bullhead_rte-eco,bench_workload_4x4_latency,20
+bullhead_rte-eco,cell_area_um2,10681
 bullhead_rte-eco,core_area_um2,23830
 bullhead_rte-eco,die_area_um2,24520.1
 bullhead_rte-eco,excepted_endpoints,0
 bullhead_rte-eco,exceptions,2
-bullhead_rte-eco,hold_slack_ns,0.00893
+bullhead_rte-eco,hold_slack_ns,0.008565
+bullhead_rte-eco,lane_cycles_8x8_scaled,64
 bullhead_rte-eco,period_ns,1
-bullhead_rte-eco,power_mw,68.3981
-bullhead_rte-eco,setup_slack_ns,0.087272
-bullhead_rte-eco,synth_cells,58842
+bullhead_rte-eco,power_mw,69.9063
+bullhead_rte-eco,setup_slack_ns,0.088106
+bullhead_rte-eco,synth_cells,58672
 bullhead_rte-eco,timed_endpoints,53698
-bullhead_rte-eco,wire_length_um,425319
+bullhead_rte-eco,wire_length_um,425469
