@@ -175,6 +175,18 @@ south edge.
      - 0
      - 331.4
      - 14,725
+   * - `Release 1.1`_
+     - 1.0 RTL with the release 1.1 patch, 57 cells added on the routed 1.0 database
+     - functional ECO, GDS, full sign-off under the release bars
+     - 71.0
+     - 88.1
+     - 0
+     - 8.8
+     - 8.6
+     - not routed anew (93 nets rerouted)
+     - 0
+     - 331.5
+     - 14,730
 
 .. include:: 01_bring_up.rst
 .. include:: 02_first_rtl.rst
@@ -187,3 +199,4 @@ south edge.
 .. include:: 09_hold_repair.rst
 .. include:: 10_timing_models.rst
 .. include:: 11_release.rst
+.. include:: 12_release_1_1.rst

@@ -1,0 +1,136 @@
+Release 1.1
+-----------
+
+Release 1.1 is a functional change made on the routed database of release
+1.0 (Bullhead-RTE release 1.1 engineering change). The core is reset from
+``reset_active`` one edge after ``rst_n`` is sampled low, the six stream
+handshakes are gated with it, and the tag of a descriptor is judged as it
+stood when the descriptor was taken. ``flow/eco_functional.tcl`` makes the
+change on a copy of ``final/bullhead_rte.odb`` of the 1.0 build, and
+``signoff/bullhead_rte_eco.toml`` signs it off against the 1.0 layout.
+
+Change
+~~~~~~
+
+The stage adds 57 cells and removes, moves and resizes none. Fill is taken
+out and placed again, and comes back in the same places under the same
+names. The new cells are placed with every 1.0 cell locked, and the router
+takes the 86 nets whose pins changed; sign-off counts 93 nets routed anew,
+so the router moved 7 beside them. The routed layout met setup by 71.0 ps and
+hold by 8.8 ps in the flow's own timing, so no repair round ran.
+
+::
+
+    eco_functional: 57 cells added
+    eco_functional: 0 placed cells changed or moved, 86 nets to route again
+    eco_functional: routed, setup 71.0 ps, hold 8.8 ps
+    figures: cells_added=57 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=93
+
+Sign-off's ``frozen`` check held ports, pins, pin order, outline, clock tree
+and placement to the 1.0 layout, with the one new sink of the tree
+(``u_desc_in.held_cost_open``) listed. Its goals bound the change at the
+planned 57 cells and 100 nets.
+
+Timing before and after
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack in ps from sign-off, 1.0 from its release run and 1.1 from the
+run named below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup 1.0
+     - setup 1.1
+     - hold 1.0
+     - hold 1.1
+   * - func, SS
+     - 88.1
+     - 88.1
+     - 29.0
+     - 29.0
+   * - func, TT
+     - 205.1
+     - 217.6
+     - 16.8
+     - 16.8
+   * - func, FF
+     - 267.4
+     - 284.7
+     - 8.6
+     - 8.6
+   * - shift, SS
+     - 5494.4
+     - 5494.8
+     - 29.0
+     - 29.0
+   * - shift, TT
+     - 5646.5
+     - 5647.7
+     - 16.8
+     - 16.8
+   * - shift, FF
+     - 5730.9
+     - 5731.0
+     - 8.6
+     - 8.6
+
+The worst paths of 1.0 are untouched. Through the new cells, the flow's
+timing of the changed layout reads these worst endpoints:
+
+::
+
+    func_slow max (setup)
+    desc_ready (output)                                   741.8  670.8   71.0 (MET)
+    rec_valid (output)                                    791.8  716.8   75.0 (MET)
+    res_ready (output)                                    741.8  665.3   76.5 (MET)
+    u_scoreboard.slot_busy[1]$_SDFFE_PP0P_/D             1215.5 1133.1   82.4 (MET)
+    func_fast min (hold)
+    reset_active$_DFF_P_/D                                202.4  219.5   17.1 (MET)
+    u_scoreboard.slot_busy[3]$_SDFFE_PP0P_/D              204.0  222.2   18.2 (MET)
+    u_desc_in.held_cost_open$_DFFE_PP_/D                  194.4  236.0   41.6 (MET)
+
+The gated handshakes start at ``reset_active`` in the middle of the core, so
+they have the longest wires of the change: ``desc_ready`` has 71.0 ps left of
+its 500 ps budget. A first placement that also hung the two reset inputs of
+the tag gates on ``reset_active`` gave that register 18 fF and 161 ps of slew,
+and left ``desc_ready`` 31.5 ps short before repair; taking them from the root
+of the reset tree instead gave the 71.0 ps above with no repair.
+
+Checks of the change
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``rtl`` proved every register and output of the changed netlist
+equal to the patched RTL, and ``equiv`` proved them equal to the patched
+synthesis. The project's own equivalence job runs in two steps: the patched
+synthesis against the patched RTL with that synthesis's hints, then the
+changed netlist against the patched synthesis, netlist to netlist. A single
+job from the patched RTL to the changed netlist, with the hints of either
+synthesis or none, found no pairing of registers within its 15 minutes: the
+patched RTL resets the core from a register, so synthesis no longer sees a
+reset input and names and builds its registers differently from the 1.0
+synthesis, whose structure the changed netlist keeps.
+
+The first full sign-off of the change failed three times on the way, each
+found by a check and mended in the change:
+
+- ``rtl`` failed on ``u_desc_in.held_cost_open`` and the four ``slot_busy``
+  registers: the new register stored the complement of its value, while
+  synthesis stores every register as written. It now stores the value.
+- The exact register model of the patched testbench found a descriptor taken
+  at the edge after its tag's last cost record allocated instead of dropped:
+  the slot was kept busy only while the descriptor was held, not at the edge
+  that took it. The keep term now covers that edge too.
+- The same model found that a read shows the core as it stood after the
+  ``clk`` edge before it, not two edges before, and that a tag is released at
+  the edge after its last cost record. Both were so in 1.0 as well, and the
+  interface and the specification now say so.
+
+Unchecked
+~~~~~~~~~
+
+The timing models are checked against the flat block in ``func`` only, as for
+1.0. The beat that a stream port can still take at R1, and the AXI4-Lite
+request that a master breaking the AXI4 reset rule hands over at the first
+edge of its reset, stand in the pending list.

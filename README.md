@@ -1,33 +1,53 @@
 # Bullhead-RTE
 
-Bullhead-RTE is the residual tiling and transform engine of a VVC/AVS3 transcoder, one of two engines in each of its eight encoder cores. It takes a CU of up to 32x32 with a 64-bit descriptor, tiles it into transform regions (ISP, SBT or the AVS3 derived tree), runs the forward transform towards the quantizer and the inverse transform on the dequantized result, and returns the reconstructed residual and a rate-distortion cost for every region. Each of its two lanes has 16 MAC columns fed by a broadcast coefficient table that covers DCT-II, DST-VII and DCT-VIII at 4 to 32 points in both standards. The block is hardened flat in ASAP7 at 1.0 GHz, with 58,621 synthesized cells (66,871 placed) and eight SRAM macros.
+Bullhead-RTE is the residual tiling and transform engine of a VVC/AVS3 transcoder, one of two engines in each of its eight encoder cores. It takes a CU of up to 32x32 with a 64-bit descriptor, tiles it into transform regions (ISP, SBT or the AVS3 derived tree), runs the forward transform towards the quantizer and the inverse transform on the dequantized result, and returns the reconstructed residual and a rate-distortion cost for every region. Each of its two lanes has 16 MAC columns fed by a broadcast coefficient table that covers DCT-II, DST-VII and DCT-VIII at 4 to 32 points in both standards. The block is hardened flat in ASAP7 at 1.0 GHz, with 58,621 synthesized cells (66,871 placed) and eight SRAM macros. The current release is 1.1, a functional change made on the routed database of release 1.0.
 
 ![Routed layout](runs/routed.png)
 
 ## Targets
 
-Figures are from the release run: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit `59d9105`, which gave SIGNOFF PASS under the release bars. The project's own checks, the floorplan check and the checks of the hand-off views ran on the same layout and passed. The run is recorded in [runs/11_release.rst](runs/11_release.rst); the sign-off build of commit `3498641`, whose layout it repeats, wrote `runs/signoff.csv`.
+Figures are from sign-off of both releases. Release 1.0 is the release run of commit `59d9105` ([runs/11_release.rst](runs/11_release.rst)). Release 1.1 is RELEASE_RUN ([runs/12_release_1_1.rst](runs/12_release_1_1.rst)); where its figure equals 1.0's, one figure is given. The project's own checks, the floorplan check and the checks of the hand-off views ran on both layouts and passed.
 
 | target | limit | measured | measured by |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +88.1 ps worst slack | sign-off `slack` |
-| hold at FF (and SS, TT), 10 ps uncertainty | no negative slack | +8.6 ps at FF, +16.8 ps at TT, +29.0 ps at SS | sign-off `slack` |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +88.1 ps worst slack (1.0 and 1.1) | sign-off `slack` |
+| hold at FF (and SS, TT), 10 ps uncertainty | no negative slack | +8.6 ps at FF, +16.8 ps at TT, +29.0 ps at SS (1.0 and 1.1) | sign-off `slack` |
 | `shift` mode at 100 MHz | no negative slack | +5.49 ns setup, +8.6 ps hold | sign-off `slack` |
 | port budgets (400, 450, 500 ps; AXI4-Lite 1.1 ns) | from the mean clock arrival | met, port skew 22 ps | sign-off `sdc`, `clocks` |
 | core clock insertion delay | at most 350 ps | 310.8 ps mean, 331.4 ps worst at flops; 249.2 to 293.1 ps at the macros, which are clocked 40 ps early on purpose | own check `insertion-delay` |
 | SLVT share | at most 28% of cells | 0% | own check `slvt-share` |
 | standard-cell idle power | at most 15% of full load | 4.2% (1.359 of 32.311 mW) | own check `idle-power` |
-| static IR drop | at most 3% per rail | 2.0% | sign-off `ir` |
+| static IR drop, residual banks at 4 mW each | at most 3% per rail | 2.0% (1.0 and 1.1) | sign-off `ir` |
 | 8x8 throughput, scaled to 16 columns | at most 64 cycles | 64 | goal `lane_cycles_8x8_scaled` |
 | 4x4 inverse latency, isolated CUs | at most 20 cycles | 20 | goal `bench_inverse_4x4_latency` |
 | 4x4 inverse latency, sustained workload without contention | at most 20 cycles | 20, over 30 uncontended regions | goal `bench_workload_4x4_latency` |
 | outline fixed at RTL freeze | 197.424 x 124.2 um, at most 24,521 um2 | 24,520 um2 (1.59:1), 53.6% utilization at the floorplan | goal `die_area_um2`, floorplan check |
 | DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | sign-off `drc`, `lvs` |
-| size | about 50,000 placed cells (estimate) | 58,621 synthesized, 66,871 placed with 2,375 hold buffers and the clock tree | sign-off `size`, `placement` |
-| coverage | 90% of lines and branches | 100% lines, 99.8% branches | sign-off `coverage` |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 by the top-level bench; 30 of 30 with the gate bench | sign-off `mutants` |
-| scan | 16 chains, lengths within one | 16 chains of 772 flops, shifted end to end | own check `scan-shift` |
-| hand-off views | equal to the views just built | LEF and three Liberty models equal; models within 0.6 ps of the flat block at every port group | sign-off `rebuilt`, `make check-views`, `make check-lef` |
+| size | about 50,000 placed cells (estimate) | 58,621 synthesized, 66,871 placed with 2,375 hold buffers and the clock tree; 1.1 adds 57 | sign-off `size`, `placement` |
+| coverage | 90% of lines and branches | 1.0: 100% lines, 99.8% branches; 1.1: the same | sign-off `coverage` |
+| mutants | 26 of 30 and 14 of 20 | 1.0: 29 of 30 and 19 of 20 by the top-level bench, 30 of 30 with the gate bench; 1.1: 29 of 30 and 19 of 20, the same survivor (the patch does not touch the lanes) | sign-off `mutants` |
+| scan | 16 chains, lengths within one | 16 chains of 772 flops (1.1: one chain of 773), shifted end to end | own check `scan-shift` |
+| hand-off views | equal to the views just built | LEF and three Liberty models equal; models within 0.6 ps of the flat block at every port group, for each release | sign-off `rebuilt`, `make check-views`, `make check-lef` (1.1: `make eco-check-views`, `make eco-check-lef`) |
+
+## Release 1.1
+
+Release 1.1 is commit RELEASE_COMMIT. It is release 1.0 with three faults corrected by a functional change on the routed 1.0 database, under the rules of an ECO: the 1.0 RTL and flow scripts are unchanged, so `make` still builds the 1.0 database, and the RTL and testbench changes are the patches in `eco/`, applied to copies under `build/eco`. The change is planned and reviewed in `doc/eco.rst` and `doc/design_review.rst`, and recorded in [runs/12_release_1_1.rst](runs/12_release_1_1.rst).
+
+What changed at the ports:
+
+- The core is reset from `reset_active`, one edge after the first edge (R1) that samples `rst_n` low. `desc_ready`, `res_ready`, `dq_ready`, `coef_valid`, `rec_valid` and `cost_valid` are low at every edge from R2 to one edge after the reset ends, so no stream port takes or gives a beat while the logic behind it is in reset. A beat handed over at R1 still enters the core, which is not yet in reset, and is lost at R2.
+- A descriptor's tag is judged as it stood when the descriptor was taken, and `STATUS.SLOT_BUSY` shows the tag of a held descriptor.
+- The interface now says what 1.0 and 1.1 both do: a read shows the core as it stood after the `clk` edge before it, a tag is released at the edge after its last cost record, and the AXI4-Lite master must hold its valids low while `s_axi_aresetn` is low.
+
+What changed in the constraints: nothing. The SDC of both modes and every port budget are those of 1.0; the six gated handshakes now start at `reset_active` and pass one AND gate, within their output budgets.
+
+What changed in the views: `views/1.1/` holds the abstract, which equals 1.0's below its first line, and the three timing models of the changed layout, with the same arcs. `make eco-handoff` builds the rest of the 1.1 hand-off (GDS, netlist, SPEF, SDC) into `build/eco/views`. The views in `views/` belong to 1.0.
+
+Open in 1.1, in `signoff/pending`:
+
+- A stream port can still take a beat at R1. Holding the readies low at that edge needs a gate from `rst_n`, which would need `rst_n` within about 350 ps of the clock against the 500 ps of the port limits.
+- The AXI4-Lite slave loses a request that a master hands over at the first `axi_clk` edge of its reset, which the AXI4 rules forbid the master to do; a gate from `s_axi_aresetn` has no time within the 1.1 ns budgets.
+- OPEN_11
 
 ## Release 1.0
 
@@ -44,7 +64,7 @@ Known limitations:
 
 ## Status
 
-Every target of the requirements and every locked goal is met by the release run, and the project's own checks pass on its layout. RTL freeze stands at commit `0bfc62c`.
+Every target of the requirements and every locked goal is met by both release runs, and the project's own checks pass on both layouts. RTL freeze stands at commit `0bfc62c`; release 1.1 changes it only through `eco/`.
 
 Closed:
 
@@ -57,9 +77,10 @@ Closed:
 - an equivalence proof in which every value of the RTL must match;
 - the hand-off views, committed and proved equal to the built ones, the timing models checked against the routed block and the abstract against the pin map;
 - the project's own checks in the place-and-route tool where it serves, each planted again as a fault under sign-off;
-- release 1.0.
+- release 1.0;
+- release 1.1: the functional ECO, its sign-off against the 1.0 layout, its views and its equivalence proofs.
 
-Open: the known limitations above.
+Open: the known limitations above, and the items open in release 1.1.
 
 ## Reference model
 
@@ -67,7 +88,7 @@ The reference model is `model/rte_model_pkg.sv`, a SystemVerilog package. `tile`
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's check and the unit tests in the simulator, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow from synthesis through placement with scan stitched, placed timing, the floorplan check, the equivalence proof of the placed netlist and sign-off's early checks on the placed DEF. It also proves the scaling register's hold property (`make test-formal`). `make signoff` rebuilds every stage to GDS and the hand-off views, runs the whole sign-off, and then the floorplan check, the project's own checks and the checks of the views; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. `make own-checks` runs the project's own checks on the final layout, `make handoff` writes the hand-off views, and `make views` renews the committed ones.
+The test command is `make ci`. It runs the reference model's check and the unit tests in the simulator, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow from synthesis through placement with scan stitched, placed timing, the floorplan check, the equivalence proof of the placed netlist and sign-off's early checks on the placed DEF. It also proves the scaling register's hold property (`make test-formal`). `make signoff` rebuilds every stage to GDS and the hand-off views of release 1.0, then the change of release 1.1 and its views, runs the whole sign-off of both configurations (`signoff/bullhead_rte.toml` and `signoff/bullhead_rte_eco.toml`), and then the floorplan check, the project's own checks and the checks of the views on both layouts, and the equivalence proofs of the change; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. CI also runs the patched bench of release 1.1. `make own-checks` runs the project's own checks on the final layout, `make handoff` writes the hand-off views, and `make views` renews the committed ones.
 
 Needed on the machine:
 
@@ -91,5 +112,6 @@ Stage outputs go to `build/`, which is never committed.
 | `scripts/`, `checks/` | the floorplan check, the layout helpers and the project's own sign-off checks |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `runs/` | the run table, the run records and the layout pictures |
-| `views/` | the committed hand-off views: LEF abstract and timing models, generated by `make views` |
+| `views/` | the committed hand-off views: LEF abstract and timing models of 1.0, generated by `make views`, and of 1.1 in `views/1.1`, generated by `make eco-views` |
+| `eco/` | the patches of release 1.1 to the RTL and the testbench |
 | `tools/` | everything that names a tool: make include, synthesis script, hooks, versions |
