@@ -336,7 +336,7 @@ No streaming port takes or gives a beat at an edge at which the core logic is in
 AXI4-Lite clock
 ---------------
 
-``axi_clk`` is ``clk`` gated by ``axi_phase`` sampled in a register: ``axi_clk`` rises at the ``clk`` edge that follows the edge at which the register samples ``axi_phase`` high. The integrator drives ``axi_phase`` high during each ``clk`` cycle that begins at a rising edge of the system's 500 MHz AXI4-Lite clock, so that ``axi_clk`` rises with the next rising edge of that clock. Both clocks come from one source, so the master and the slave share the edges. No other enable or reset reaches the ``axi_clk`` gate, so ``axi_clk`` has a rising edge every second ``clk`` edge at all times, also during either reset. In shift mode ``scan_en`` opens the gate.
+``axi_clk`` is ``clk`` gated by ``axi_phase`` sampled in a register: ``axi_clk`` rises at the ``clk`` edge that follows the edge at which the register samples ``axi_phase`` high. The integrator drives ``axi_phase`` high during each ``clk`` cycle that begins at a rising edge of the system's 500 MHz AXI4-Lite clock, so that ``axi_clk`` rises with the next rising edge of that clock. Both clocks come from one source, so the master and the slave share the edges. No other enable or reset reaches the ``axi_clk`` gate, so ``axi_clk`` has a rising edge every second ``clk`` edge at all times, also during either reset. The phase register has no reset, so after power-up ``axi_clk`` is defined only from the edge that follows the first edge at which the register samples ``axi_phase`` high, and an earlier edge depends on the register's power-up state. The window of an ``s_axi_aresetn`` reset applied at power-up, A1 included, counts from that first defined edge. In shift mode ``scan_en`` opens the gate.
 
 Registers
 ---------
