@@ -226,3 +226,9 @@ The engineering change of release 1.1 was reviewed before its patch was written,
      - The distortion unit registers the handshake before it reports it, so the cost side closes at the edge after. Both documents now say so, and the descriptor rule counts from that edge.
      - bench runs ``registers`` and ``errors`` of the patched testbench
      - see the release 1.1 run record
+   * - B3
+     - Found by sign-off's gate simulation of the changed netlist from a random power-up: the phase register and the ``axi_clk`` gate's latch power up at 0, so the first ``axi_clk`` edge comes at the fourth ``clk`` edge, while the testbench counted an edge at the second, which the phase register cannot give before it has sampled ``axi_phase`` high.
+     - low
+     - The interface states from which edge ``axi_clk`` is defined after power-up, and the testbench's AXI4-Lite clock follows ``axi_phase`` as ``axi_clk`` does. The design is unchanged.
+     - sign-off gate simulation of the changed netlist, four power-up states
+     - see the release 1.1 run record
