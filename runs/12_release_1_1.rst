@@ -112,20 +112,36 @@ patched RTL resets the core from a register, so synthesis no longer sees a
 reset input and names and builds its registers differently from the 1.0
 synthesis, whose structure the changed netlist keeps.
 
-The first full sign-off of the change failed three times on the way, each
-found by a check and mended in the change:
+Four faults were found on the way, each by a check:
 
-- ``rtl`` failed on ``u_desc_in.held_cost_open`` and the four ``slot_busy``
-  registers: the new register stored the complement of its value, while
+- A first sign-off of the change (``--only`` the logic, timing, layout and
+  deck groups) failed ``rtl`` on ``u_desc_in.held_cost_open`` and the four
+  ``slot_busy`` registers, and ``equiv`` on 11,138 registers that followed
+  from them: the new register stored the complement of its value, while
   synthesis stores every register as written. It now stores the value.
-- The exact register model of the patched testbench found a descriptor taken
-  at the edge after its tag's last cost record allocated instead of dropped:
-  the slot was kept busy only while the descriptor was held, not at the edge
-  that took it. The keep term now covers that edge too.
+- The exact register model of the patched testbench found a descriptor
+  taken at the edge after its tag's last cost record allocated instead of
+  dropped: the slot was kept busy only while the descriptor was held, not at
+  the edge that took it. The keep term now covers that edge too (57 cells
+  in place of 52).
 - The same model found that a read shows the core as it stood after the
   ``clk`` edge before it, not two edges before, and that a tag is released at
   the edge after its last cost record. Both were so in 1.0 as well, and the
   interface and the specification now say so.
+- The ``--record`` run of the whole configuration failed ``gatesim`` on the
+  changed netlist from one random power-up, at the first AXI4-Lite reset:
+
+  ::
+
+      FAIL  gatesim      12 of 24 items passed, 2170 s
+              fail final/test=workload: fails from seed1: BENCH FAIL an AXI4-Lite ready is not low 2 axi_clk edges into s_axi_aresetn (edge 4, 3.5 ns)
+
+  The phase register and the clock gate's latch powered up at 0, so the
+  first ``axi_clk`` edge came at ``clk`` edge 4, while the testbench counted
+  one at edge 2 that the phase register cannot give before it has sampled
+  ``axi_phase`` high. The testbench's clock now follows ``axi_phase`` as
+  ``axi_clk`` does, and the interface says from which edge ``axi_clk`` is
+  defined after power-up. The design is unchanged.
 
 Unchecked
 ~~~~~~~~~
