@@ -270,9 +270,12 @@ eco-check-lef: eco-handoff
 	$(call own_check,check_lef,$(call check_lef,$(ECO_VIEWS)/$(DESIGN).lef))
 	cmp <(tail -n +2 views/bullhead_rte.lef) <(tail -n +2 views/1.1/bullhead_rte.lef) && echo "the abstract of 1.1 is that of 1.0 below its first line"
 
-eco-check-floorplan: eco-functional
+eco_check_floorplan_KEY := $(call hash,$(eco_functional_KEY),scripts/check_floorplan.tcl $(FLOW_COMMON))
+$(STAMPS)/eco_check_floorplan.$(eco_check_floorplan_KEY): | $(STAMPS)/eco_functional.$(eco_functional_KEY)
 	$(call run_stage,eco_check_floorplan,CHECK_DEF=$(ECO_BUILD)/place/placed.def $(PNR) scripts/check_floorplan.tcl,\
 	  grep -q '^check_floorplan: [0-9]* passed$(comma) 0 failed$$' $(LOGS)/eco_check_floorplan.log)
+
+eco-check-floorplan: $(STAMPS)/eco_check_floorplan.$(eco_check_floorplan_KEY)
 
 eco-own-checks: eco-functional eco-rtl
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_BUILD)/design.json \
