@@ -47,7 +47,8 @@ Open in 1.1, in `signoff/pending`:
 
 - A stream port can still take a beat at R1. Holding the readies low at that edge needs a gate from `rst_n`, which would need `rst_n` within about 350 ps of the clock against the 500 ps of the port limits.
 - The AXI4-Lite slave loses a request that a master hands over at the first `axi_clk` edge of its reset, which the AXI4 rules forbid the master to do; a gate from `s_axi_aresetn` has no time within the 1.1 ns budgets.
-- OPEN_11
+
+Also in 1.1: the project's own equivalence proof of the change runs in two steps (the patched synthesis against the patched RTL, then the changed netlist against that synthesis), because a single job from the patched RTL to the changed netlist found no pairing of registers within its budget; sign-off's `rtl` and `equiv` prove the changed netlist directly. The limitations of 1.0 below hold for 1.1 as well.
 
 ## Release 1.0
 
