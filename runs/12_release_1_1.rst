@@ -34,8 +34,7 @@ planned 57 cells and 100 nets.
 Timing before and after
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Worst slack in ps from sign-off, 1.0 from its release run and 1.1 from the
-run named below:
+Worst slack in ps from sign-off, 1.0 and 1.1 each from its release run:
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +96,28 @@ its 500 ps budget. A first placement that also hung the two reset inputs of
 the tag gates on ``reset_active`` gave that register 18 fF and 161 ps of slew,
 and left ``desc_ready`` 31.5 ps short before repair; taking them from the root
 of the reset tree instead gave the 71.0 ps above with no repair.
+
+Release run
+~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of commit
+``301e88a`` with 4 threads and 4 jobs for each configuration, both sign-off
+runs side by side. It rebuilt the 1.0 flow, the change and the views of both
+releases, and took 52 minutes:
+
+::
+
+    SIGNOFF PASS bullhead_rte-eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS bullhead_rte: 31 passed; not applicable: frozen, antenna, levels
+
+The configuration of 1.1 passed its four planted faults, the record of 23
+figures, the four rebuilt views and its goals (57 cells added against 57,
+93 nets rerouted against 100). The floorplan check (101 checks, chains of
+772 and 773 flops), every own check, the checks of the views (models within
+0.6 ps of the flat block, the abstract equal to 1.0's below its first line)
+and both steps of the equivalence proof passed on the changed layout, and the
+same checks of 1.0 on its own. The figures equal those of the ``--record``
+run of the configuration that wrote ``runs/signoff.csv``.
 
 Checks of the change
 ~~~~~~~~~~~~~~~~~~~~

@@ -4,9 +4,11 @@ Bullhead-RTE is the residual tiling and transform engine of a VVC/AVS3 transcode
 
 ![Routed layout](runs/routed.png)
 
+The picture is of the 1.0 layout; release 1.1 adds 57 cells to it and moves none.
+
 ## Targets
 
-Figures are from sign-off of both releases. Release 1.0 is the release run of commit `59d9105` ([runs/11_release.rst](runs/11_release.rst)). Release 1.1 is RELEASE_RUN ([runs/12_release_1_1.rst](runs/12_release_1_1.rst)); where its figure equals 1.0's, one figure is given. The project's own checks, the floorplan check and the checks of the hand-off views ran on both layouts and passed.
+Figures are from sign-off of both releases. Release 1.0 is the release run of commit `59d9105` ([runs/11_release.rst](runs/11_release.rst)). Release 1.1 is the release run of commit `301e88a`, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, which rebuilt and signed off both releases and gave SIGNOFF PASS for each under the release bars ([runs/12_release_1_1.rst](runs/12_release_1_1.rst)); where its figure equals 1.0's, one figure is given. The project's own checks, the floorplan check and the checks of the hand-off views ran on both layouts and passed.
 
 | target | limit | measured | measured by |
 |---|---|---|---|
@@ -16,7 +18,7 @@ Figures are from sign-off of both releases. Release 1.0 is the release run of co
 | port budgets (400, 450, 500 ps; AXI4-Lite 1.1 ns) | from the mean clock arrival | met, port skew 22 ps | sign-off `sdc`, `clocks` |
 | core clock insertion delay | at most 350 ps | 310.8 ps mean, 331.4 ps worst at flops; 249.2 to 293.1 ps at the macros, which are clocked 40 ps early on purpose | own check `insertion-delay` |
 | SLVT share | at most 28% of cells | 0% | own check `slvt-share` |
-| standard-cell idle power | at most 15% of full load | 4.2% (1.359 of 32.311 mW) | own check `idle-power` |
+| standard-cell idle power | at most 15% of full load | 4.2% (1.359 of 32.311 mW; 1.1: 1.361 of 32.314 mW) | own check `idle-power` |
 | static IR drop, residual banks at 4 mW each | at most 3% per rail | 2.0% (1.0 and 1.1) | sign-off `ir` |
 | 8x8 throughput, scaled to 16 columns | at most 64 cycles | 64 | goal `lane_cycles_8x8_scaled` |
 | 4x4 inverse latency, isolated CUs | at most 20 cycles | 20 | goal `bench_inverse_4x4_latency` |
@@ -31,7 +33,7 @@ Figures are from sign-off of both releases. Release 1.0 is the release run of co
 
 ## Release 1.1
 
-Release 1.1 is commit RELEASE_COMMIT. It is release 1.0 with three faults corrected by a functional change on the routed 1.0 database, under the rules of an ECO: the 1.0 RTL and flow scripts are unchanged, so `make` still builds the 1.0 database, and the RTL and testbench changes are the patches in `eco/`, applied to copies under `build/eco`. The change is planned and reviewed in `doc/eco.rst` and `doc/design_review.rst`, and recorded in [runs/12_release_1_1.rst](runs/12_release_1_1.rst).
+Release 1.1 is commit `301e88a`. It is release 1.0 with three faults corrected by a functional change on the routed 1.0 database, under the rules of an ECO: the 1.0 RTL and flow scripts are unchanged, so `make` still builds the 1.0 database, and the RTL and testbench changes are the patches in `eco/`, applied to copies under `build/eco`. The change is planned and reviewed in `doc/eco.rst` and `doc/design_review.rst`, and recorded in [runs/12_release_1_1.rst](runs/12_release_1_1.rst).
 
 What changed at the ports:
 
