@@ -153,7 +153,7 @@ The engineering change of release 1.1 was reviewed before its patch was written,
      - medium
      - Fixed, because the processing delay has no small bound: ``held_cost_open`` samples the cost side at acceptance, the scoreboard keeps the slot busy while such a descriptor is held, and ``SLOT_BUSY`` includes the held tag.
      - directed tag cases of the patched testbench
-     - see the release 1.1 run record
+     - closed: release run of commit ``301e88a``
    * - E3
      - The interface frees a tag when both the last cost record and ``res_last`` are taken, while the RTL closes the residual at ``res_last`` or at its last beat by count when the beat leaves the intake. A surplus beat after the count is then a beat for a free tag.
      - low
@@ -183,7 +183,7 @@ The engineering change of release 1.1 was reviewed before its patch was written,
      - medium
      - The change allows setup repair on its new nets; the budgets are derived in the specification (Port budgets). Setup slack after the change is given in the run record.
      - sign-off ``slack``; flat timing of the views
-     - see the release 1.1 run record
+     - closed: release run of commit ``301e88a``
    * - V4
      - A master whose valids are cleared by its own synchronous reset still offers a request at A1, the first ``axi_clk`` edge that samples ``s_axi_aresetn`` low, and the slave, reset at A1, loses it.
      - medium
@@ -207,7 +207,7 @@ The engineering change of release 1.1 was reviewed before its patch was written,
      - low
      - It is a scan flop, stitched after ``u_desc_in.held_valid`` on that register's chain.
      - own scan shift check on the release 1.1 netlist
-     - see the release 1.1 run record
+     - closed: release run of commit ``301e88a``
    * - V8
      - The plan claimed that one edge of ``rst_n`` low resets the whole core, against the specification's 16-cycle least reset length.
      - low
@@ -219,16 +219,16 @@ The engineering change of release 1.1 was reviewed before its patch was written,
      - low
      - The read data register samples the core registers at E, so a read shows the state after E-1, in 1.0 as well. The interface says so, and the reset windows follow from it.
      - bench runs ``core_reset``, ``axi_reset`` and ``registers`` of the patched testbench, which read at R1+1, R2+1, F1+1 and F1+2
-     - see the release 1.1 run record
+     - closed: release run of commit ``301e88a``
    * - B2
      - Found the same way: the last cost record of tag 0 is taken at edge 1569, and a read at 1570 still shows the tag busy, while both documents released the tag at the edge that takes the record.
      - low
      - The distortion unit registers the handshake before it reports it, so the cost side closes at the edge after. Both documents now say so, and the descriptor rule counts from that edge.
      - bench runs ``registers`` and ``errors`` of the patched testbench
-     - see the release 1.1 run record
+     - closed: release run of commit ``301e88a``
    * - B3
      - Found by sign-off's gate simulation of the changed netlist from a random power-up: the phase register and the ``axi_clk`` gate's latch power up at 0, so the first ``axi_clk`` edge comes at the fourth ``clk`` edge, while the testbench counted an edge at the second, which the phase register cannot give before it has sampled ``axi_phase`` high.
      - low
      - The interface states from which edge ``axi_clk`` is defined after power-up, and the testbench's AXI4-Lite clock follows ``axi_phase`` as ``axi_clk`` does. The design is unchanged.
      - sign-off gate simulation of the changed netlist, four power-up states
-     - see the release 1.1 run record
+     - closed: release run of commit ``301e88a``
