@@ -163,6 +163,10 @@ check_lef = CHECK_LEF=$(1) CHECK_NETLIST=$(VIEWS)/$(DESIGN).v CHECK_SOURCES=$(SI
 
 check-lef: handoff
 	$(call own_check,check_lef,$(call check_lef,$(VIEWS)/$(DESIGN).lef))
+ifneq ($(GRADE),)
+	cmp <(sed -n '/^  PIN /,/^  END /p' views/$(DESIGN).lef) <(sed -n '/^  PIN /,/^  END /p' $(VIEWS)/$(DESIGN).lef) \
+	  && echo "the pins and supply shapes of the grade's abstract are those of 1.0"
+endif
 
 # each planted fault must fail its check with the check's own message
 views-faults: handoff
@@ -331,14 +335,20 @@ eco-equivalence: $(STAMPS)/eco_equivalence.$(eco_equivalence_KEY)
 # SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-signoff: handoff eco-handoff
+signoff: handoff eco-handoff grade-handoff
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1_0.log 2>&1 & release_1_0=$$!; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) -D eco=$(ECO_BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) -D eco=$(ECO_BUILD) $(SIGNOFF_FLAGS) \
+	  > $(BUILD)/signoff_1_1.log 2>&1 & release_1_1=$$!; \
+	signoff run signoff/$(DESIGN)_1200.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) -D eco=$(ECO_BUILD) -D grade=$(GRADE_BUILD) \
+	  $(SIGNOFF_FLAGS) > $(BUILD)/signoff_2_0.log 2>&1 & release_2_0=$$!; \
 	wait $$release_1_0 || status=1; \
-	echo "== release 1.0"; tail -n 40 $(BUILD)/signoff_1_0.log; \
+	wait $$release_1_1 || status=1; \
+	wait $$release_2_0 || status=1; \
+	for release in 1_0 1_1 2_0; do echo "== release $$release"; tail -n 40 $(BUILD)/signoff_$$release.log; done; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) check-floorplan own-checks check-views check-lef || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) eco-check-floorplan eco-own-checks eco-check-views eco-check-lef eco-equivalence || status=1; \
+	$(GRADE_MAKE) check-floorplan own-checks check-views check-lef equivalence || status=1; \
 	exit $$status
 
 # the sign-off command's early checks on the placed DEF

@@ -55,17 +55,17 @@ Every budget keeps the share of the period that the 1.0 GHz block gives it, roun
      - 917 ps
      - 749 ps
 
-The inside figure is the period less the outside delay, before the 30 ps of uncertainty and the register's setup or clock-to-output. Every port still goes straight to or from a register. The tightest ports are then the six stream handshakes of release 1.1, which leave ``reset_active`` through one AND gate each: from its clock pin they have 386 ps (prediction), 469 ps (quantizer) and 428 ps (reconstruction and cost) after the uncertainty, and about 300 to 390 ps after an LVT clock-to-output for up to 150 um of wire. ``reset_active`` stands near the middle of the core, so the farthest handshake (``rec_valid`` at the east edge) is about 100 um away.
+The inside figure is the period less the outside delay, before the 30 ps of uncertainty and the register's setup or clock-to-output. Every port still goes straight to or from a register. The tightest ports are then the six stream handshakes of release 1.1, which leave ``reset_active`` through one AND gate each: from its clock pin they have 386 ps (prediction), 469 ps (quantizer) and 428 ps (reconstruction and cost) after the uncertainty, and 292 to 375 ps after an LVT clock-to-QN of 94 ps, for the AND gate, the output buffer and up to 150 um of wire. ``reset_active`` stands near the middle of the core, so the farthest handshake (``rec_valid`` at the east edge) is about 100 um away.
 
 Stage budget
 ------------
 
-At the slow corner an LVT SDFH flop has a clock-to-QN of 55 to 85 ps (by load) and a setup of 20 to 25 ps. The 1.1 layout read at 0.833 ns loses 43 ps to OCV on the unshared clock path of a typical stage (296.6 ps at the launch, 240.9 ps at the capture, 12.8 ps given back by reconvergence). A stage then has 833 - 30 - 43 - 80 - 22 = 658 ps of logic and wire, against about 800 ps at 1.0 GHz.
+The stage budget is counted as in the specification (Sizes and margins), with the 5% OCV on the clock-to-QN and the logic. The 1.1 layout read at 0.833 ns loses 43 ps to OCV on the unshared clock path of a typical stage (296.6 ps at the launch, 240.9 ps at the capture, 12.8 ps given back by reconvergence). With the specification's LVT flop (94 ps clock-to-QN, 24 ps setup) a stage has (833 - 30 - 43 - 24 - 1.05 x 94) / 1.05 = 607 ps of logic and wire, against 778 ps at 1.0 GHz. The LVT flops on the critical paths of the 1.1 layout show 55 to 85 ps of clock-to-QN (by drive and load), which gives up to 623 ps, so the grade is planned against 607 ps.
 
 Where the 167 ps come from
 --------------------------
 
-The routed database of release 1.1, read at the slow corner with the grade's constraints (``make grade-baseline``, which runs ``scripts/class_slack.tcl``), has 1,297 endpoints with negative slack, the worst at -85.4 ps. The same layout with every standard cell swapped to LVT shows what the threshold voltage alone is worth. Figures are the worst slack of each class, in ps.
+The routed database of release 1.1, read at the slow corner with the grade's constraints (``make grade-baseline``, which runs ``scripts/class_slack.tcl``), has 1,297 endpoints with negative slack, the worst at -85.4 ps. The same layout with every standard cell but the 2,375 hold buffers swapped to LVT shows what the threshold voltage alone is worth. Figures are the worst slack of each class, in ps. Figures through a macro rest on its typical view with the 10% derate, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -103,30 +103,30 @@ The routed database of release 1.1, read at the slow corner with the grade's con
    * - quantizer ports
      - 16
      - -9.4
-     - +74.5
+     - +40.7
      - ``coef_ready`` to the output buffer's clock gate
    * - gated handshakes
      - 4
      - -17.0
      - +61.8
      - ``reset_active`` to ``rec_valid``
-   * - macro writes
+   * - macro writes (estimate)
      - 0
      - +31.1
-     - +105.3
+     - +91.4
      - sequencer write count to a transpose buffer's data
-   * - macro reads (10% derate on the typical view)
+   * - macro reads (estimate)
      - 0
      - none within 400 ps
      - +247.2
      - bank data to the read stream's beat register
 
-The 1.0 netlist was built for 1.0 ns, so its long adders are ripple chains that fit 800 ps. The lane's 256-bit buses and the coefficient broadcast meet their budget once the cells are LVT, and the north-edge ports keep 75 ps. The three classes that LVT leaves behind (the scaling add, the distortion difference and the AXI count) are all long carry chains, which a synthesis aimed at 0.833 ns builds as faster adders. The design has no lane-wide stall net: the credits of the specification (Flow control) turn every stall into a gap between rounds, and the lane control class above is where that logic lands.
+The 1.0 netlist was built for 1.0 ns, so its long adders are ripple chains that fit 778 ps. The lane's 256-bit buses and the coefficient broadcast meet their budget once the cells are LVT, and the north-edge ports keep 40 ps with their hold buffers as they are. The LVT layout has 4 hold misses at FF, the worst at -1.2 ps, so the faster cells cost little hold where the clocks are unchanged. The three classes that LVT leaves behind (the scaling add, the distortion difference and the AXI count) are all long carry chains, which a synthesis aimed at 0.833 ns builds as faster adders. The design has no lane-wide stall net: the credits of the specification (Flow control) turn every stall into a gap between rounds, and the lane control class above is where that logic lands.
 
 Closure plan
 ------------
 
-The grade is synthesized from the patched RTL at 0.833 ns with LVT, RVT and SLVT cells, at high effort. Flops and clock buffers are LVT. Timing is judged after placement and after global routing with ``scripts/class_slack.tcl``, class by class. A class that misses gets, in order, three different attempts:
+The grade is synthesized from the patched RTL at 0.833 ns with LVT and RVT cells, at high effort. SLVT is not given to synthesis, so that its share is set by repair alone and can be read after placement, the tree and routing. Timing is judged after placement and after global routing with ``scripts/class_slack.tcl``, class by class. A class that misses gets, in order, three different attempts:
 
 1. the synthesis structure: a faster adder or a shorter cone where the path is a chain;
 2. the cells: SLVT on the path, sizing and buffering by repair;
@@ -137,14 +137,14 @@ A path that all three miss is taken to an RTL change, as a patch applied after `
 Threshold voltages and leakage
 ------------------------------
 
-Synthesis names the LVT libraries first, so flops and the clock tree are LVT. Repair may swap a cell to SLVT on a path that misses. SLVT is planned at under 15% of cells, against the limit of 28%. Hold buffers are RVT delay cells, because they add delay, and RVT leaks least.
+Synthesis names the LVT libraries first and is given no SLVT. Repair may swap a cell to SLVT on a path that misses. SLVT is planned at under 15% of cells, against the limit of 28%, and its share is reported after placement and checked on the final netlist. Hold buffers are RVT delay cells, because they add delay, and RVT leaks least.
 
 At the typical corner (sign-off's power corner) an LVT cell leaks about ten times its RVT twin and an SLVT cell about a hundred times (INVx1: 49, 486 and 5,064 pW; SDFHx1: 220, 2,098 and 21,515 pW). With about 70,000 cells, mostly LVT, and 10% SLVT, leakage is about 0.2 to 0.3 mW. Release 1.0 parks at 1.359 mW of 32.311 mW, almost all of it dynamic power in the clock root and the free-running registers. At 1.2 GHz both scale by 1.2, to about 1.63 and 38.8 mW, and with the leakage the parked share is about 5%. Leakage would have to reach 4.9 mW before the share reached 15%.
 
 Hold
 ----
 
-Release 1.0 holds with 2,375 hold buffers at FF: 1,195 at input ports, 1,078 between registers whose clocks part at the unit gates beside the root, 88 at macro pins and 14 on scan shift paths. LVT flops and logic shorten the early paths at FF, by about 10 ps at a flop and more through faster logic, so the grade is planned at about 3,200: some 1,450 at input ports, 1,600 between registers, 90 at macro pins and 30 on scan paths, about 260 um2 in all, or 1% of the core. The macros ask 50 ps of hold at their inputs at every corner, so the macro clocks keep their 40 ps lead.
+Release 1.0 holds with 2,375 hold buffers at FF: 1,195 at input ports, 1,078 between registers whose clocks part at the unit gates beside the root, 88 at macro pins and 14 on scan shift paths. On the 1.1 layout with every other cell swapped to LVT, only 4 endpoints miss hold at FF (worst -1.2 ps), because the early paths are set by the clock skew and the hold buffers rather than by the logic. A new synthesis and placement has new skews, so the grade is planned at 2,400 to 3,200 hold buffers: some 1,200 to 1,450 at input ports, 1,100 to 1,600 between registers, 90 at macro pins and up to 30 on scan paths, at most 260 um2, or 1% of the core. The macros ask 50 ps of hold at their inputs at every corner, so the macro clocks keep their 40 ps lead.
 
 Clock
 -----
@@ -154,7 +154,7 @@ The tree is built as in 1.0: LVT buffers from BUFx4 to BUFx24, wires on M5, clus
 Power and IR drop
 -----------------
 
-The requirements give each 256x64 bank 4 mW and each 128x64 buffer 3 mW at full activity at 1.0 GHz. Memory power follows the access rate, so at 1.2 GHz these are 4.8 and 3.6 mW. Sign-off adds its macro power to the macros' Liberty power at the workload's activity. A bank draws 2.404 mW at 1.0 GHz on the workload, so about 2.885 mW at 1.2 GHz, and gets 1.92 mW added to reach 4.8 mW. The transpose buffers' Liberty power is about 6.5 mW at 1.2 GHz, above 3.6 mW, so they get nothing. The standard cells draw about 39 mW, so the block draws about 84 mW against 70.07 mW in 1.0, and the drop of 2.0% in 1.0 scales to about 2.4%, within 3%. The grid is 1.0's.
+The requirements give each 256x64 bank 4 mW and each 128x64 buffer 3 mW at full activity at 1.0 GHz. Memory power follows the access rate, so at 1.2 GHz these are 4.8 and 3.6 mW. Sign-off adds its macro power to the macros' Liberty power at the workload's activity. A bank draws 2.404 mW at 1.0 GHz on the workload, so about 2.885 mW at 1.2 GHz, and gets 1.92 mW added to reach 4.8 mW. The transpose buffers' Liberty power is about 6.5 mW at 1.2 GHz, above 3.6 mW, so they get nothing. These macro figures rest on the typical views and are estimates. The standard cells draw about 39 mW at 1.2 GHz with 1.0's cell area, and about 44 mW with the 13% more cell area that the floorplan section plans, so the block draws 84 to 89 mW against 70.07 mW in 1.0. The drop of 2.0% in 1.0 then scales to 2.5 to 2.7%, within 3% but with half the margin of 1.0. The grid below M8 is 1.0's unless the standard-cell power of the first placed grade netlist, or the drop of the first sign-off run, asks for more.
 
 Scan and the parked state
 -------------------------

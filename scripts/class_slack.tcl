@@ -11,11 +11,14 @@ if {[info exists ::env(CLASS_SLACK_SPEF)]} {
   estimate_parasitics -placement
 }
 
-# every standard cell on one threshold voltage, to see what the flavour alone
-# is worth on an unchanged layout
+# every standard cell but the hold buffers on one threshold voltage, to see
+# what the flavour alone is worth on an unchanged layout
 if {[info exists ::env(CLASS_SLACK_VT)] && $::env(CLASS_SLACK_VT) ne ""} {
   set swapped 0
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      continue
+    }
     set name [[$inst getMaster] getName]
     if {[regsub {_ASAP7_75t_(SL|L|R)$} $name "_ASAP7_75t_$::env(CLASS_SLACK_VT)" twin] && $twin ne $name} {
       set master [[ord::get_db] findMaster $twin]
@@ -98,3 +101,8 @@ foreach unit [lsort [dict keys $units]] {
   puts [format "%-18s %9d" $unit [dict get $units $unit]]
 }
 puts "class_slack: [llength $paths] endpoints within $window ps of the clock"
+
+# hold at the fast corner
+set fast [lmap scene [sta::scenes] { expr {[string match func_fast [$scene name]] ? [$scene name] : [continue]} }]
+set misses [find_timing_paths -path_delay min -scenes $fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+puts [format "class_slack: hold at the fast corner, %d endpoints below 0, worst %.1f ps" [llength $misses] [worst_slack -min -scene $fast]]
