@@ -139,8 +139,10 @@ $(STAMPS)/views.$(views_KEY): | $(STAMPS)/gds.$(gds_KEY)
 handoff: $(STAMPS)/views.$(views_KEY)
 
 # the committed abstract and models, renewed from a build
+VIEWS_COMMITTED := views$(if $(GRADE),/2.0)
 views: handoff
-	cp $(VIEWS)/$(DESIGN).lef $(addprefix $(VIEWS)/$(DESIGN)_,$(addsuffix .lib,$(VIEW_CORNERS))) views/
+	mkdir -p $(VIEWS_COMMITTED)
+	cp $(VIEWS)/$(DESIGN).lef $(addprefix $(VIEWS)/$(DESIGN)_,$(addsuffix .lib,$(VIEW_CORNERS))) $(VIEWS_COMMITTED)/
 
 # each corner's model in a wrapper against the flat routed block, port group by
 # port group; a gap over VIEWS_BOUND ps fails

@@ -21,3 +21,7 @@ set synth_libs [lsearch -all -inline -not $slow_libs *SLVT*]
 
 # hold repair adds delay, so its cells are RVT, which leaks least
 set hold_delay_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# fill of all three flavours, each row's own
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,43 @@
+source flow/common.tcl
+
+open_stage floorplan macros.odb
+run_hook pins
+
+# the grade takes the place of the 1.0 GHz block, so every signal pin stands
+# where the committed abstract of release 1.0 has it, on the same layer and
+# with the same shape
+set abstract [open views/bullhead_rte.lef]
+set name ""
+set shapes [dict create]
+foreach line [split [read $abstract] \n] {
+  if {[regexp {^  PIN (\S+)$} $line -> name]} {
+    set layer ""
+  } elseif {[regexp {^  END } $line]} {
+    set name ""
+  } elseif {$name ne "" && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+  } elseif {$name ne "" && $name ni {VDD VSS} && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+    dict set shapes $name [list $layer $x1 $y1 $x2 $y2]
+  }
+}
+close $abstract
+
+set placed 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set port [string map {\\ {}} [$bterm getName]]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $shapes $port]} {
+    fail "port $port has no pin in the abstract of release 1.0"
+  }
+  lassign [dict get $shapes $port] layer x1 y1 x2 y2
+  place_pin -pin_name [$bterm getName] -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  incr placed
+}
+if {$placed != [dict size $shapes]} {
+  fail "$placed ports placed, but the abstract of release 1.0 has [dict size $shapes] signal pins"
+}
+puts "pins: $placed pins placed as in release 1.0"
+
+write_db [stage_file floorplan pins.odb]
