@@ -439,7 +439,7 @@ grade-design: eco-rtl
 grade-%: grade-design
 	$(GRADE_MAKE) $*
 
-ci: ci-tests ci-flow
+ci: ci-tests ci-flow grade-ci-flow
 
 include tests/tests.mk
 include checks/checks.mk

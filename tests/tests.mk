@@ -39,6 +39,10 @@ test-function:
 test-eco-function: eco-rtl
 	signoff run signoff/bullhead_rte_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff_eco_function
 
-ci-tests: test-model test-units test-formal test-function test-eco-function
+# the same for the 1.2 GHz grade, whose design description gives 0.833 ns
+test-grade-function: grade-design
+	signoff run signoff/bullhead_rte_1200.toml -j $(THREADS) --only lock,design,bench --out build/signoff_grade_function
 
-.PHONY: test-model test-units test-formal test-function test-eco-function ci-tests
+ci-tests: test-model test-units test-formal test-function test-eco-function test-grade-function
+
+.PHONY: test-model test-units test-formal test-function test-eco-function test-grade-function ci-tests

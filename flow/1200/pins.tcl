@@ -21,6 +21,9 @@ foreach line [split [read $abstract] \n] {
 }
 close $abstract
 
+# the shapes are made in database units from the abstract's figures, because
+# a pin placed by its centre and size can come out one unit wider
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set placed 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set port [string map {\\ {}} [$bterm getName]]
@@ -31,8 +34,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     fail "port $port has no pin in the abstract of release 1.0"
   }
   lassign [dict get $shapes $port] layer x1 y1 x2 y2
-  place_pin -pin_name [$bterm getName] -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
-    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $units)} }]
+  $pin setPlacementStatus FIRM
   incr placed
 }
 if {$placed != [dict size $shapes]} {
