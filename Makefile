@@ -37,6 +37,7 @@ INSERTION_SDC := $(CONSTRAINTS_DIR)/func.sdc
 POWER_PLUSARGS := +test=workload +period_ns=$(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])' 2>/dev/null)
 endif
 pnr = $(if $(GRADE),FLOW_STAGE=$(1) $(PNR) flow/$(GRADE)/stage.tcl,$(PNR) $(1))
+view = $(if $(GRADE),FLOW_STAGE=$(1) $(OPENROAD_VIEW) flow/$(GRADE)/stage.tcl,$(OPENROAD_VIEW) $(1))
 stage_script = $(or $(if $(GRADE),$(wildcard flow/$(GRADE)/$(1).tcl)),flow/$(1).tcl)
 
 setting = $(shell echo 'source flow/settings.tcl; $(if $(GRADE),source flow/$(GRADE)/settings.tcl; )puts [join $$$(1)]' | tclsh)
@@ -359,11 +360,11 @@ early: detail_place
 
 # a picture of the placed design
 picture: detail_place
-	PICTURE=runs/placed.png $(OPENROAD_VIEW) scripts/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -n 20 $(LOGS)/picture.log; exit 1; }
+	PICTURE=runs/placed.png $(call view,scripts/picture.tcl) > $(LOGS)/picture.log 2>&1 || { tail -n 20 $(LOGS)/picture.log; exit 1; }
 
 # a picture of the routed design
 picture-routed: gds
-	PICTURE=runs/routed.png PICTURE_DEF=$(FINAL).def $(OPENROAD_VIEW) scripts/routed_picture.tcl > $(LOGS)/picture_routed.log 2>&1 \
+	PICTURE=runs/routed$(if $(GRADE),_$(GRADE)).png PICTURE_DEF=$(FINAL).def $(call view,scripts/routed_picture.tcl) > $(LOGS)/picture_routed.log 2>&1 \
 	  || { tail -n 20 $(LOGS)/picture_routed.log; exit 1; }
 
 # each planted fault must stop the flow or the check with its own message

@@ -25,3 +25,7 @@ set hold_delay_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_
 # fill of all three flavours, each row's own
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                 FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# sign-off's extraction reads slews up to 5% above the router's own, so the
+# routed design is repaired to 10% inside the limits
+set eco_slew_margin 10
