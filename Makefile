@@ -312,7 +312,8 @@ eco-check-floorplan: $(STAMPS)/eco_check_floorplan.$(eco_check_floorplan_KEY)
 
 eco-own-checks: eco-functional eco-rtl
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_BUILD)/design.json \
-	  RESET_RTL="$(ECO_BUILD)/rtl/rte_pkg.sv $(ECO_RTL)" RTL="$(ECO_BUILD)/rtl/rte_pkg.sv $(ECO_RTL)" own-checks
+	  RESET_RTL="$(ECO_BUILD)/rtl/rte_pkg.sv $(ECO_RTL)" RTL="$(ECO_BUILD)/rtl/rte_pkg.sv $(ECO_RTL)" \
+	  UTILIZATION_STAGE="of the changed final layout, clock tree and hold buffers included" own-checks
 
 # equivalence of the changed netlist with the patched RTL, in two steps: the
 # patched synthesis against the RTL, with the hints of that synthesis, then the

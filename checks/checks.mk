@@ -56,11 +56,12 @@ reset_state = $(CHECK_RUN_SIM) $(call check_sim_tops,reset_state_tb) $(1) $(MACR
 check-reset-state:
 	$(call own_check,reset_state,$(call reset_state,$(RESET_RTL)))
 
-# utilization of a placed DEF $(1)
+# utilization of a placed DEF $(1), at the stage that UTILIZATION_STAGE names
 UTILIZATION_DEF ?= $(BUILD)/place/placed.def
+UTILIZATION_STAGE ?= after detailed placement
 UTILIZATION_LIMIT ?= 70
 
-utilization = CHECK_LEFS="$(CHECK_LEFS)" UTILIZATION_DEF=$(1) UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
+utilization = CHECK_LEFS="$(CHECK_LEFS)" UTILIZATION_DEF=$(1) UTILIZATION_STAGE="$(UTILIZATION_STAGE)" UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
   $(CHECK_RUN_PNR) checks/utilization.tcl
 
 check-utilization:

@@ -53,8 +53,8 @@ if {$cells == 0 || $core_area <= 0} {
 }
 
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set figure [format "utilization %.1f%% (cells %.1f um2, macros %.1f um2, core %.1f um2), limit %s%%" \
-  $utilization $cell_area $macro_area $core_area $limit]
+set figure [format "utilization %.1f%% %s (cells %.1f um2, macros %.1f um2, core %.1f um2), limit %s%%" \
+  $utilization $::env(UTILIZATION_STAGE) $cell_area $macro_area $core_area $limit]
 if {$utilization <= $limit} {
   puts "pass  $figure"
   finish 1 0

@@ -139,10 +139,10 @@ to_ns = "busy_end_ns"
 
 # each bank must carry 4.8 mW, the specification's 4 mW at full activity
 # scaled with the access rate to 1.2 GHz. This is added to the bank's Liberty
-# power at the workload's activity at 0.833 ns (2.859 mW: the internal power
-# of 1.0 scaled by 1.2, with the same leakage), and the transpose buffers'
-# Liberty exceeds their 3.6 mW, so they get nothing (integration notes).
-macro_mw.fakeram_256x64 = 1.95
+# power at the workload's activity at 0.833 ns (2.805 to 2.816 mW), and the
+# transpose buffers' Liberty exceeds their 3.6 mW, so they get nothing
+# (integration notes).
+macro_mw.fakeram_256x64 = 2.00
 
 # the straps and feed points of release 1.0, from make power-sources
 sources.VDD = [["M9", 189.080, 13.071], ["M9", 189.080, 37.071], ["M9", 189.080, 61.071], ["M9", 189.080, 85.071], ["M9", 189.080, 109.071], ["M9", 177.080, 13.071], ["M9", 177.080, 37.071], ["M9", 177.080, 61.071], ["M9", 177.080, 85.071], ["M9", 177.080, 109.071], ["M9", 165.080, 13.071], ["M9", 165.080, 37.071], ["M9", 165.080, 61.071], ["M9", 165.080, 85.071], ["M9", 165.080, 109.071], ["M9", 153.080, 13.071], ["M9", 153.080, 37.071], ["M9", 153.080, 61.071], ["M9", 153.080, 85.071], ["M9", 153.080, 109.071], ["M9", 141.080, 13.071], ["M9", 141.080, 37.071], ["M9", 141.080, 61.071], ["M9", 141.080, 85.071], ["M9", 141.080, 109.071], ["M9", 129.080, 13.071], ["M9", 129.080, 37.071], ["M9", 129.080, 61.071], ["M9", 129.080, 85.071], ["M9", 129.080, 109.071], ["M9", 117.080, 13.071], ["M9", 117.080, 37.071], ["M9", 117.080, 61.071], ["M9", 117.080, 85.071], ["M9", 117.080, 109.071], ["M9", 105.080, 13.071], ["M9", 105.080, 37.071], ["M9", 105.080, 61.071], ["M9", 105.080, 85.071], ["M9", 105.080, 109.071], ["M9", 93.080, 13.071], ["M9", 93.080, 37.071], ["M9", 93.080, 61.071], ["M9", 93.080, 85.071], ["M9", 93.080, 109.071], ["M9", 81.080, 13.071], ["M9", 81.080, 37.071], ["M9", 81.080, 61.071], ["M9", 81.080, 85.071], ["M9", 81.080, 109.071], ["M9", 69.080, 13.071], ["M9", 69.080, 37.071], ["M9", 69.080, 61.071], ["M9", 69.080, 85.071], ["M9", 69.080, 109.071], ["M9", 57.080, 13.071], ["M9", 57.080, 37.071], ["M9", 57.080, 61.071], ["M9", 57.080, 85.071], ["M9", 57.080, 109.071], ["M9", 45.080, 13.071], ["M9", 45.080, 37.071], ["M9", 45.080, 61.071], ["M9", 45.080, 85.071], ["M9", 45.080, 109.071], ["M9", 33.080, 13.071], ["M9", 33.080, 37.071], ["M9", 33.080, 61.071], ["M9", 33.080, 85.071], ["M9", 33.080, 109.071], ["M9", 21.080, 13.071], ["M9", 21.080, 37.071], ["M9", 21.080, 61.071], ["M9", 21.080, 85.071], ["M9", 21.080, 109.071], ["M9", 9.080, 13.071], ["M9", 9.080, 37.071], ["M9", 9.080, 61.071], ["M9", 9.080, 85.071], ["M9", 9.080, 109.071]]
