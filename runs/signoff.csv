@@ -41,3 +41,24 @@ bullhead_rte-eco,setup_slack_ns,0.088106
 bullhead_rte-eco,synth_cells,58672
 bullhead_rte-eco,timed_endpoints,53698
 bullhead_rte-eco,wire_length_um,425469
+bullhead_rte_1200,bench_busy_end_ns,5281.3
+bullhead_rte_1200,bench_busy_start_ns,1126.3
+bullhead_rte_1200,bench_inverse_4x4_latency,20
+bullhead_rte_1200,bench_lane_cycles_8x8,64
+bullhead_rte_1200,bench_mac_columns,16
+bullhead_rte_1200,bench_parked_end_ns,12314.8
+bullhead_rte_1200,bench_parked_start_ns,8144.8
+bullhead_rte_1200,bench_workload_4x4_latency,20
+bullhead_rte_1200,cell_area_um2,10678.3
+bullhead_rte_1200,core_area_um2,23830
+bullhead_rte_1200,die_area_um2,24520.1
+bullhead_rte_1200,excepted_endpoints,0
+bullhead_rte_1200,exceptions,2
+bullhead_rte_1200,hold_slack_ns,0.006494
+bullhead_rte_1200,lane_cycles_8x8_scaled,64
+bullhead_rte_1200,period_ns,0.833
+bullhead_rte_1200,power_mw,85.972
+bullhead_rte_1200,setup_slack_ns,0.053739
+bullhead_rte_1200,synth_cells,56825
+bullhead_rte_1200,timed_endpoints,53688
+bullhead_rte_1200,wire_length_um,427688
