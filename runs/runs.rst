@@ -187,6 +187,30 @@ south edge.
      - 0
      - 331.5
      - 14,730
+   * - `The 1.2 GHz grade`_, first layouts
+     - release 1.1 RTL at 0.833 ns, 56,825 cells
+     - GDS; sign-off stopped at the pins, the routed bench and the slew limit
+     - 31.7 and 56.8
+     - not run in full
+     - 0
+     - 6.4 and 5.2
+     - not run in full
+     - 16 and 11 tracks
+     - not read
+     - 317.4 and 326.9
+     - not read
+   * - `The 1.2 GHz grade`_, recording run
+     - release 1.1 RTL at 0.833 ns, 56,825 cells
+     - GDS, full sign-off with ``--record``
+     - 43.2
+     - 53.7
+     - 0
+     - 6.6
+     - 6.5
+     - 13 tracks
+     - 0
+     - 317.8
+     - 14,611
 
 .. include:: 01_bring_up.rst
 .. include:: 02_first_rtl.rst
@@ -200,3 +224,4 @@ south edge.
 .. include:: 10_timing_models.rst
 .. include:: 11_release.rst
 .. include:: 12_release_1_1.rst
+.. include:: 13_grade_1200.rst
