@@ -252,26 +252,26 @@ The plan of the 1.2 GHz grade (Bullhead-RTE 1.2 GHz grade) was reviewed before t
      - The stage budget of 833 - 30 - 43 - 80 - 22 = 658 ps leaves out the 5% OCV on the clock-to-QN and the logic that the specification counts, and takes 80 ps of clock-to-QN where the specification gives 94 ps. By the specification's method the stage has 607 to 623 ps, 35 to 51 ps less, which is the size of the misses that LVT leaves.
      - medium
      - The plan counts the stage as the specification does and plans against 607 ps. The handshakes have 292 to 375 ps after the clock-to-QN.
-     - the grade's placed and routed timing by class (run records of the grade)
-     - plan corrected
+     - the grade's placed and routed timing by class (run record The 1.2 GHz grade)
+     - closed: every class met after the tree with the first attempt
    * - G2
      - The all-LVT reading swapped the 2,375 hold buffers too, which the plan keeps RVT, so the margins of the quantizer ports (+74.5 ps) and the macro writes (+105.3 ps) were too high, and the reading would fail hold.
      - medium
      - The reading keeps the hold buffers as they are: quantizer ports +40.7 ps, macro writes +91.4 ps, and 4 hold misses at FF, the worst -1.2 ps. The hold plan now rests on that count.
-     - ``make grade-baseline``
-     - plan corrected
+     - ``make grade-baseline``, and the grade's hold buffers (2,108)
+     - closed
    * - G3
      - Standard-cell power was scaled by the frequency alone, to 38.8 mW, while the plan adds 13% of cell area, which gives 43.9 mW, 89.2 mW in all and 2.5 to 2.7% of drop instead of 2.4%.
      - low
      - The plan gives 2.5 to 2.7% and takes the grid below M8 as 1.0's only if the first placed netlist and the first sign-off drop allow it.
      - sign-off ``ir`` of the grade
-     - open until the grade's sign-off run
+     - closed: 2.40% on VDD and 1.74% on VSS in the grade's recording run
    * - G4
      - The closure plan gave synthesis SLVT, while the voltage plan left it to repair, and nothing held synthesis to the 28% limit.
      - low
      - Synthesis gets LVT and RVT only, and the SLVT share is reported after placement and checked on the final netlist.
      - the placement report of the grade and own check ``slvt-share``
-     - open until the grade's sign-off run
+     - closed: 4.1% after placement, 5.5% on the final netlist
    * - G5
      - Figures through the macros (the macro write and read margins, the banks' 2.404 and 2.885 mW, the buffers' 6.5 mW, the total power and the drop) were not marked as estimates, although they rest on typical-only views.
      - low

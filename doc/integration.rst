@@ -192,6 +192,36 @@ Routing over the block
 
 The abstract obstructs M1 to M7 over the whole outline, so the chip routes nothing across the block below M8. On M8 and M9 only the supply straps stand, as pins without obstruction, so that the chip grid can land on them. A chip-level wire may cross the block on M8 or M9 only between the straps, at the layer's spacing, and the chip's own supply straps over the block must lie on the block's straps.
 
+The 1.2 GHz grade
+-----------------
+
+Release 2.0 is the 1.2 GHz grade of release 1.1's function (Bullhead-RTE 1.2 GHz grade). It takes the place of the 1.0 GHz block in the same outline, with the same pins in the same places and order, the same M8 and M9 straps and the same feed points, so the chip floorplan and grid are unchanged. Resets, scan and the AXI4-Lite convention are those of release 1.1. The chip must use the grade's netlist, GDS, SPEF and models together.
+
+``make grade-handoff`` writes the grade's views into ``build/grade/views``, and its abstract and three timing models are committed in ``views/2.0/``. The abstract's pins and supply shapes are those of 1.0 (``make grade-check-lef`` compares them), and it adds obstructions of the SLVT implant layers over the outline, because the grade uses SLVT cells. The models have the arcs of 1.1 with the grade's timing, and agree with the flat routed block within 0.6 ps at every corner and port group (``make grade-check-views``).
+
+``clk`` runs at 1.2 GHz (0.833 ns) and ``axi_clk`` at 600 MHz (1.666 ns), formed as in 1.0, so the chip's multicycle of two ``clk`` cycles on the ``s_axi_*`` ports holds for the grade too. The insertion delay at the slow corner is 286.7 to 317.8 ps at the 12,353 flops (mean 303.3 ps) and 261.4 to 273.5 ps at the macros' clock pins. The port budgets keep the share of the period that 1.0 gives them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget at 1.0 GHz
+     - budget at 1.2 GHz
+   * - quantizer streams
+     - 400 ps
+     - 334 ps
+   * - prediction, reset, phase and scan
+     - 500 ps
+     - 417 ps
+   * - reconstruction and cost streams
+     - 450 ps
+     - 375 ps
+   * - AXI4-Lite, on ``axi_clk``
+     - 1.1 ns
+     - 917 ps
+
+At 1.2 GHz the requirements' 4 mW for a bank and 3 mW for a transpose buffer at full activity become 4.8 and 3.6 mW, because a memory's power follows its access rate. The grade's sign-off power report gives each bank 2.805 to 2.815 mW at the workload's activity and each transpose buffer 6.58 to 6.59 mW. Each bank therefore gets 2.00 mW added, the largest gap to 4.8 mW rounded up, and the buffers get nothing. The block draws about 86 mW on the workload, against 70.07 mW at 1.0 GHz. The grade's sign-off ``ir`` check gives a worst drop of 16.8 mV (2.40%) on VDD and 12.2 mV (1.74%) on VSS, so the chip grid may drop at most 0.6% between its supply and the block's feed points. These figures are from the grade's recording run, with 1.95 mW added to each bank, and the release run of the grade gives the final ones (README).
+
 Estimates
 ---------
 

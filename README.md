@@ -1,6 +1,6 @@
 # Bullhead-RTE
 
-Bullhead-RTE is the residual tiling and transform engine of a VVC/AVS3 transcoder, one of two engines in each of its eight encoder cores. It takes a CU of up to 32x32 with a 64-bit descriptor, tiles it into transform regions (ISP, SBT or the AVS3 derived tree), runs the forward transform towards the quantizer and the inverse transform on the dequantized result, and returns the reconstructed residual and a rate-distortion cost for every region. Each of its two lanes has 16 MAC columns fed by a broadcast coefficient table that covers DCT-II, DST-VII and DCT-VIII at 4 to 32 points in both standards. The block is hardened flat in ASAP7 at 1.0 GHz, with 58,621 synthesized cells (66,871 placed) and eight SRAM macros. The current release is 1.1, a functional change made on the routed database of release 1.0.
+Bullhead-RTE is the residual tiling and transform engine of a VVC/AVS3 transcoder, one of two engines in each of its eight encoder cores. It takes a CU of up to 32x32 with a 64-bit descriptor, tiles it into transform regions (ISP, SBT or the AVS3 derived tree), runs the forward transform towards the quantizer and the inverse transform on the dequantized result, and returns the reconstructed residual and a rate-distortion cost for every region. Each of its two lanes has 16 MAC columns fed by a broadcast coefficient table that covers DCT-II, DST-VII and DCT-VIII at 4 to 32 points in both standards. The block is hardened flat in ASAP7 at 1.0 GHz, with 58,621 synthesized cells (66,871 placed) and eight SRAM macros. Release 1.1 is a functional change made on the routed database of release 1.0, and release 2.0 is a 1.2 GHz grade of release 1.1's function, laid out anew in the same outline and pins.
 
 ![Routed layout](runs/routed.png)
 
@@ -30,6 +30,40 @@ Figures are from sign-off of both releases. Release 1.0 is the release run of co
 | mutants | 26 of 30 and 14 of 20 | 1.0: 29 of 30 and 19 of 20 by the top-level bench, 30 of 30 with the gate bench; 1.1: 29 of 30 and 19 of 20, the same survivor (the patch does not touch the lanes) | sign-off `mutants` |
 | scan | 16 chains, lengths within one | 16 chains of 772 flops (1.1: one chain of 773), shifted end to end | own check `scan-shift` |
 | hand-off views | equal to the views just built | LEF and three Liberty models equal; models within 0.6 ps of the flat block at every port group, for each release | sign-off `rebuilt`, `make check-views`, `make check-lef` (1.1: `make eco-check-views`, `make eco-check-lef`) |
+
+## Release 2.0, the 1.2 GHz grade
+
+Release 2.0 is release 1.1's function closed at 0.833 ns for the chip's faster bin, a drop-in for the 1.0 GHz block: same outline, pins and pin order, M8 and M9 straps, macros and 16 scan chains. Its RTL is release 1.1's (the frozen RTL with `eco/rtl.patch`) and its testbench is release 1.1's. `make grade-TARGET` builds it in `build/grade` with its own constraints (`constraints/1200`) and settings (`flow/1200/settings.tcl`, read after 1.0's). The stage scripts are 1.0's, except for three of the grade's own in `flow/1200`, so `make` still builds the 1.0 database bit for bit. The plan and its review are in `doc/grade_1200.rst` and `doc/design_review.rst`, and the runs in [runs/13_grade_1200.rst](runs/13_grade_1200.rst).
+
+![Routed layout of the 1.2 GHz grade](runs/routed_1200.png)
+
+Figures are from the grade's recording run of sign-off, on the layout before its last ECO resized one cell, and from the project's own checks on the final layout. The release run that signs release 2.0 off is not yet made.
+
+| target | limit at 1.2 GHz | 2.0 | 1.0 at 1.0 GHz | measured by |
+|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.833 ns | +53.7 ps | +88.1 ps at 1.0 ns | sign-off `slack` |
+| hold at FF (and SS, TT), 10 ps uncertainty | no negative slack | +6.5 ps at FF, +11.2 ps at TT, +20.0 ps at SS | +8.6, +16.8, +29.0 ps | sign-off `slack` |
+| port budgets | 334, 375, 417 ps; AXI4-Lite 917 ps | met, port skew 13.4 ps | 400, 450, 500 ps and 1.1 ns met, 22 ps | sign-off `sdc`, `clocks` |
+| insertion delay | at most 350 ps | 303.3 ps mean, 317.8 ps worst at flops; 261.4 to 273.5 ps at macros | 310.8, 331.4 ps | own check `insertion-delay` |
+| SLVT share | at most 28% of cells | 5.5% (LVT 15.4%) | 0% (LVT 10.9%) | own check `slvt-share` |
+| idle power | at most 15% of full load | 5.1% (2.074 of 40.963 mW at 1.2 GHz) | 4.2% | own check `idle-power` |
+| static IR drop, banks at 4.8 mW, buffers at 3.6 mW | at most 3% per rail | 2.40% (banks at 4.75 to 4.77 mW in that run) | 2.0% at 4 and 3 mW | sign-off `ir` |
+| 8x8 throughput | at most 64 cycles (53.3 ns) | 64 | 64 | goal `lane_cycles_8x8_scaled` |
+| 4x4 inverse latency, isolated and on the workload | at most 20 cycles (16.7 ns) | 20 and 20 | 20 and 20 | goals |
+| outline and pins of 1.0 | 197.424 x 124.2 um, at most 24,521 um2 | 24,520 um2, pins, order and straps equal | the same | goal `die_area_um2`, sign-off `frozen`, `make grade-check-lef` |
+| DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | the same | sign-off `drc`, `lvs` |
+| size | at most 100,000 cells | 56,833 synthesized, 64,912 placed with 2,108 hold buffers | 58,621 and 66,871 | sign-off `size`, `placement` |
+| utilization after detailed placement | at most 70% (own bound) | 59.0% | 59.5% | own check `utilization` |
+| coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% and 99.8%; 29 of 30 and 19 of 20 | the same | sign-off `coverage`, `mutants` |
+| scan | 16 chains, lengths within one | 16 chains of 772 and 773 flops, shifted end to end | the same | own check `scan-shift` |
+| hand-off views | equal to the views just built | LEF and three models equal; models within 0.6 ps of the flat block | the same | sign-off `rebuilt`, `make grade-check-views` |
+
+What differs from 1.0:
+
+- Constraints: the period is 0.833 ns and `axi_clk` 1.666 ns, and every port budget keeps the share of the period that 1.0 gives it. The exceptions, derates, uncertainties and the shift mode are 1.0's.
+- Cell mix: synthesis at 0.833 ns builds the long carry chains (the lanes' scaling add, the distortion unit's difference, the AXI4-Lite CU count) as faster adders, and repair uses SLVT where a path misses. The final netlist is 79.1% RVT, 15.4% LVT and 5.5% SLVT; hold buffers are RVT delay cells.
+- Views: `views/2.0/` holds the abstract and three timing models. The abstract's pins and supply shapes are 1.0's, and it adds obstructions of the SLVT implant layers. The models have 1.1's arcs with the grade's timing. `make grade-handoff` builds the GDS, netlist, SPEF and SDC of both modes.
+- Flow: the grade's pin stage makes every pin from the 1.0 abstract, its scan reorder stops at a buffer that also feeds logic, and its ECO stage repairs slew 10% inside the limits with the scan enable's case lifted (run record The 1.2 GHz grade).
 
 ## Release 1.1
 
@@ -81,9 +115,10 @@ Closed:
 - the hand-off views, committed and proved equal to the built ones, the timing models checked against the routed block and the abstract against the pin map;
 - the project's own checks in the place-and-route tool where it serves, each planted again as a fault under sign-off;
 - release 1.0;
-- release 1.1: the functional ECO, its sign-off against the 1.0 layout, its views and its equivalence proofs.
+- release 1.1: the functional ECO, its sign-off against the 1.0 layout, its views and its equivalence proofs;
+- the 1.2 GHz grade: its plan and review, constraints, settings and build, a layout that passed a whole sign-off run and the project's own checks, its views and the equivalence proof of its placed netlist.
 
-Open: the known limitations above, and the items open in release 1.1.
+Open: the known limitations above, the items open in release 1.1, and the release run of 2.0.
 
 ## Reference model
 
@@ -91,7 +126,7 @@ The reference model is `model/rte_model_pkg.sv`, a SystemVerilog package. `tile`
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's check and the unit tests in the simulator, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow from synthesis through placement with scan stitched, placed timing, the floorplan check, the equivalence proof of the placed netlist and sign-off's early checks on the placed DEF. It also proves the scaling register's hold property (`make test-formal`). `make signoff` rebuilds every stage to GDS and the hand-off views of release 1.0, then the change of release 1.1 and its views, runs the whole sign-off of both configurations (`signoff/bullhead_rte.toml` and `signoff/bullhead_rte_eco.toml`), and then the floorplan check, the project's own checks and the checks of the views on both layouts, and the equivalence proofs of the change; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. CI also runs the patched bench of release 1.1. `make own-checks` runs the project's own checks on the final layout, `make handoff` writes the hand-off views, and `make views` renews the committed ones.
+The test command is `make ci`. It runs the reference model's check and the unit tests in the simulator, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow from synthesis through placement with scan stitched, placed timing, the floorplan check, the equivalence proof of the placed netlist and sign-off's early checks on the placed DEF. It also proves the scaling register's hold property (`make test-formal`). For the 1.2 GHz grade CI runs sign-off's function checks at 0.833 ns, the grade's flow through placement with the same checks, the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks. `make signoff` rebuilds every stage to GDS and the hand-off views of release 1.0, the change of release 1.1 and the 1.2 GHz grade, runs the whole sign-off of the three configurations side by side (`signoff/bullhead_rte.toml`, `signoff/bullhead_rte_eco.toml` and `signoff/bullhead_rte_1200.toml`), and then the floorplan check, the project's own checks and the checks of the views on each layout, and the equivalence proofs of the change and of the grade; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. CI also runs the patched bench of release 1.1. `make own-checks` runs the project's own checks on the final layout, `make handoff` writes the hand-off views, and `make views` renews the committed ones.
 
 Needed on the machine:
 
@@ -110,11 +145,11 @@ Stage outputs go to `build/`, which is never committed.
 | `model/` | the reference model, a SystemVerilog package |
 | `tb/` | the top-level testbench, the gate bench and the property proof |
 | `tests/` | the model check, unit tests, planted faults and test inputs |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | one Tcl script per stage, and the settings |
+| `constraints/` | SDC for the `func` and `shift` modes, and in `constraints/1200` those of the 1.2 GHz grade |
+| `flow/` | one Tcl script per stage, and the settings; `flow/1200` holds the grade's settings and its own stages |
 | `scripts/`, `checks/` | the floorplan check, the layout helpers and the project's own sign-off checks |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `runs/` | the run table, the run records and the layout pictures |
-| `views/` | the committed hand-off views: LEF abstract and timing models of 1.0, generated by `make views`, and of 1.1 in `views/1.1`, generated by `make eco-views` |
+| `views/` | the committed hand-off views: LEF abstract and timing models of 1.0, generated by `make views`, of 1.1 in `views/1.1`, generated by `make eco-views`, and of 2.0 in `views/2.0`, generated by `make grade-views` |
 | `eco/` | the patches of release 1.1 to the RTL and the testbench |
 | `tools/` | everything that names a tool: make include, synthesis script, hooks, versions |
