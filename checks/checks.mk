@@ -147,8 +147,9 @@ own-checks-faults:
 	@sed -f tests/faults/checks/scan_enable_low.sed $(SCAN_NETLIST) > $(FAULTS_OUT)/scan_enable_low.v
 	$(call own_fault,scan_enable_low,chain +[0-9]+: .* pattern bits wrong,\
 	  $(call scan_shift,$(FAULTS_OUT)/scan_enable_low.v,$(FAULTS_OUT)/scan_shift))
-	@mkdir -p $(FAULT_RTL) && cp -r rtl $(FAULT_RTL)/ && patch -s -p1 -d $(FAULT_RTL) < tests/faults/checks/unreset_valid.patch
-	$(call own_fault,unreset_valid,rec_valid unknown in,$(call reset_state,$(addprefix $(FAULT_RTL)/,$(RESET_RTL))))
+	@rm -rf $(FAULT_RTL) && mkdir -p $(FAULT_RTL)/rtl && cp $(RESET_RTL) $(FAULT_RTL)/rtl/ \
+	  && patch -s -p1 -d $(FAULT_RTL) < tests/faults/checks/unreset_valid.patch
+	$(call own_fault,unreset_valid,rec_valid unknown in,$(call reset_state,$(addprefix $(FAULT_RTL)/rtl/,$(notdir $(RESET_RTL)))))
 	@$(CHECK_PYTHON) tests/faults/checks/short_core.py $(UTILIZATION_DEF) $(FAULTS_OUT)/short_core.def
 	$(call own_fault,short_core,FAIL  utilization .* limit,$(call utilization,$(FAULTS_OUT)/short_core.def))
 	@$(CHECK_PYTHON) tests/faults/checks/drop_clock_parasitics.py $(INSERTION_SPEF) $(FAULTS_OUT)/no_clock_parasitics.spef

@@ -53,7 +53,7 @@ Figures are from the grade's recording run of sign-off, on the layout before its
 | outline and pins of 1.0 | 197.424 x 124.2 um, at most 24,521 um2 | 24,520 um2, pins, order and straps equal | the same | goal `die_area_um2`, sign-off `frozen`, `make grade-check-lef` |
 | DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | the same | sign-off `drc`, `lvs` |
 | size | at most 100,000 cells | 56,833 synthesized, 64,912 placed with 2,108 hold buffers | 58,621 and 66,871 | sign-off `size`, `placement` |
-| utilization after detailed placement | at most 70% (own bound) | 59.0% | 59.5% | own check `utilization` |
+| utilization after detailed placement | at most 70% (own bound) | 59.0% | 59.5% (1.1: 61.8% of its changed final layout, tree and hold buffers included) | own check `utilization` |
 | coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% and 99.8%; 29 of 30 and 19 of 20 | the same | sign-off `coverage`, `mutants` |
 | scan | 16 chains, lengths within one | 16 chains of 772 and 773 flops, shifted end to end | the same | own check `scan-shift` |
 | hand-off views | equal to the views just built | LEF and three models equal; models within 0.6 ps of the flat block | the same | sign-off `rebuilt`, `make grade-check-views` |
