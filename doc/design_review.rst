@@ -265,13 +265,13 @@ The plan of the 1.2 GHz grade (Bullhead-RTE 1.2 GHz grade) was reviewed before t
      - low
      - The plan gives 2.5 to 2.7% and takes the grid below M8 as 1.0's only if the first placed netlist and the first sign-off drop allow it.
      - sign-off ``ir`` of the grade
-     - closed: 2.40% on VDD and 1.74% on VSS in the grade's recording run
+     - closed: 2.40% on VDD and 1.74% on VSS in the release run of commit ``b44620f``
    * - G4
      - The closure plan gave synthesis SLVT, while the voltage plan left it to repair, and nothing held synthesis to the 28% limit.
      - low
      - Synthesis gets LVT and RVT only, and the SLVT share is reported after placement and checked on the final netlist.
      - the placement report of the grade and own check ``slvt-share``
-     - closed: 4.1% after placement, 5.5% on the final netlist
+     - closed: 4.1% after placement, 5.5% on the final netlist (release run of commit ``b44620f``)
    * - G5
      - Figures through the macros (the macro write and read margins, the banks' 2.404 and 2.885 mW, the buffers' 6.5 mW, the total power and the drop) were not marked as estimates, although they rest on typical-only views.
      - low

@@ -220,7 +220,7 @@ Release 2.0 is the 1.2 GHz grade of release 1.1's function (Bullhead-RTE 1.2 GHz
      - 1.1 ns
      - 917 ps
 
-At 1.2 GHz the requirements' 4 mW for a bank and 3 mW for a transpose buffer at full activity become 4.8 and 3.6 mW, because a memory's power follows its access rate. The grade's sign-off power report gives each bank 2.805 to 2.815 mW at the workload's activity and each transpose buffer 6.58 to 6.59 mW. Each bank therefore gets 2.00 mW added, the largest gap to 4.8 mW rounded up, and the buffers get nothing. The block draws about 86 mW on the workload, against 70.07 mW at 1.0 GHz. The grade's sign-off ``ir`` check gives a worst drop of 16.8 mV (2.40%) on VDD and 12.2 mV (1.74%) on VSS, so the chip grid may drop at most 0.6% between its supply and the block's feed points. These figures are from the grade's recording run, with 1.95 mW added to each bank, and the release run of the grade gives the final ones (README).
+At 1.2 GHz the requirements' 4 mW for a bank and 3 mW for a transpose buffer at full activity become 4.8 and 3.6 mW, because a memory's power follows its access rate. The grade's power report in the release run of commit ``b44620f`` gives each bank 2.805 to 2.815 mW at the workload's activity and each transpose buffer 6.58 to 6.60 mW. Each bank therefore gets 2.00 mW added, the largest gap to 4.8 mW rounded up, and carries 4.805 to 4.815 mW, and the buffers get nothing. The block draws 86.17 mW on the workload, against 70.07 mW at 1.0 GHz. The ``ir`` check of the same run gives a worst drop of 16.8 mV (2.40%) on VDD and 12.2 mV (1.74%) on VSS, so the chip grid may drop at most 0.6% between its supply and the block's feed points.
 
 Estimates
 ---------

@@ -162,3 +162,41 @@ survivor; 100% of lines and 99.8% of branches).
 
 Not checked in this run: the planted faults of the own checks, which only a
 release run plants.
+
+Release run
+~~~~~~~~~~~
+
+Release 2.0 is commit ``b44620f``. ``make signoff SIGNOFF_FLAGS=--release``
+on a clean checkout of it (8 threads for the flows, 4 jobs for each sign-off
+run) rebuilt the three layouts, ran the three sign-off configurations side by
+side and then every own check, view check and equivalence proof, in 66
+minutes, and ended with exit 0:
+
+::
+
+    SIGNOFF PASS bullhead_rte: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS bullhead_rte-eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS bullhead_rte_1200: 32 passed; not applicable: antenna, levels
+    PASS  faults       6 of 6 items passed
+    PASS  record       23 of 23 items passed
+    figures: ... power_mw=86.172 period_ns=0.833 setup_slack_ns=0.051504 hold_slack_ns=0.006494 ...
+
+The grade's layout is that of the build above, the recording run's layout
+with the ECO stage's one resized cell. Its setup is +51.5 ps at SS (output
+setup +85.0 ps, to ``coef_valid``), +149.9 ps at TT and +201.6 ps at FF, and
+its hold +20.0, +11.2 and +6.5 ps. Port skew is 13.4 ps on ``clk`` and 6.1 ps
+on ``axi_clk``, and the drop 2.40% on VDD and 1.74% on VSS with each bank at
+4.805 to 4.815 mW. The six own checks planted as faults on the grade's layout
+were all caught, and ``make grade-own-checks-faults`` catches the same six
+outside sign-off. The own checks on the grade gave 16 chains shifted, 59.0%
+utilization after detailed placement, 303.3 ps mean and 317.8 ps worst
+insertion at the flops, 5.5% SLVT and 5.1% parked power, and the view checks
+105 of 105 (models within 0.6 ps of the flat block) and 27 of 27 with the
+grade's pins and supply shapes equal to 1.0's.
+
+The same run rebuilt the 1.0 database bit for bit: its DEF, routed netlist
+and synthesized netlist equal those of the build of commit ``d65b4d5``, made
+before the grade's work, byte for byte.
+
+Not checked: the DRC deck ran on 52 of the die's 260 windows, as for 1.0, and
+no other draw was run on the grade.

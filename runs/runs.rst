@@ -211,6 +211,18 @@ south edge.
      - 0
      - 317.8
      - 14,611
+   * - `The 1.2 GHz grade`_, release 2.0
+     - release 1.1 RTL at 0.833 ns, 56,825 cells
+     - GDS, full sign-off of all three configurations under the release bars
+     - 43.2
+     - 51.5
+     - 0
+     - 6.6
+     - 6.5
+     - 13 tracks
+     - 0
+     - 317.8
+     - 14,611
 
 .. include:: 01_bring_up.rst
 .. include:: 02_first_rtl.rst

@@ -8,7 +8,7 @@ The picture is of the 1.0 layout; release 1.1 adds 57 cells to it and moves none
 
 ## Targets
 
-Figures are from sign-off of both releases. Release 1.0 is the release run of commit `59d9105` ([runs/11_release.rst](runs/11_release.rst)). Release 1.1 is the release run of commit `301e88a`, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, which rebuilt and signed off both releases and gave SIGNOFF PASS for each under the release bars ([runs/12_release_1_1.rst](runs/12_release_1_1.rst)); where its figure equals 1.0's, one figure is given. The project's own checks, the floorplan check and the checks of the hand-off views ran on both layouts and passed.
+This table gives releases 1.0 and 1.1 at 1.0 GHz, and release 2.0 has a table of its own below. Release 1.0 is the release run of commit `59d9105` ([runs/11_release.rst](runs/11_release.rst)). Release 1.1 is the release run of commit `301e88a`, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, which rebuilt and signed off both releases and gave SIGNOFF PASS for each under the release bars ([runs/12_release_1_1.rst](runs/12_release_1_1.rst)); where its figure equals 1.0's, one figure is given. The project's own checks, the floorplan check and the checks of the hand-off views ran on both layouts and passed. The release run of 2.0 signed both off again, with the same verdicts.
 
 | target | limit | measured | measured by |
 |---|---|---|---|
@@ -37,17 +37,17 @@ Release 2.0 is release 1.1's function closed at 0.833 ns for the chip's faster b
 
 ![Routed layout of the 1.2 GHz grade](runs/routed_1200.png)
 
-Figures are from the grade's recording run of sign-off, on the layout before its last ECO resized one cell, and from the project's own checks on the final layout. The release run that signs release 2.0 off is not yet made.
+Release 2.0 is commit `b44620f`. Its figures are from the release run of that commit, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, which rebuilt and signed off all three configurations side by side and gave SIGNOFF PASS for each under the release bars, and then ran the floorplan check, the project's own checks, the view checks and the equivalence proofs on each layout ([runs/13_grade_1200.rst](runs/13_grade_1200.rst)).
 
 | target | limit at 1.2 GHz | 2.0 | 1.0 at 1.0 GHz | measured by |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.833 ns | +53.7 ps | +88.1 ps at 1.0 ns | sign-off `slack` |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.833 ns | +51.5 ps | +88.1 ps at 1.0 ns | sign-off `slack` |
 | hold at FF (and SS, TT), 10 ps uncertainty | no negative slack | +6.5 ps at FF, +11.2 ps at TT, +20.0 ps at SS | +8.6, +16.8, +29.0 ps | sign-off `slack` |
 | port budgets | 334, 375, 417 ps; AXI4-Lite 917 ps | met, port skew 13.4 ps | 400, 450, 500 ps and 1.1 ns met, 22 ps | sign-off `sdc`, `clocks` |
 | insertion delay | at most 350 ps | 303.3 ps mean, 317.8 ps worst at flops; 261.4 to 273.5 ps at macros | 310.8, 331.4 ps | own check `insertion-delay` |
 | SLVT share | at most 28% of cells | 5.5% (LVT 15.4%) | 0% (LVT 10.9%) | own check `slvt-share` |
 | idle power | at most 15% of full load | 5.1% (2.074 of 40.963 mW at 1.2 GHz) | 4.2% | own check `idle-power` |
-| static IR drop, banks at 4.8 mW, buffers at 3.6 mW | at most 3% per rail | 2.40% (banks at 4.75 to 4.77 mW in that run) | 2.0% at 4 and 3 mW | sign-off `ir` |
+| static IR drop, banks at 4.8 mW, buffers at 3.6 mW | at most 3% per rail | 2.40% on VDD, 1.74% on VSS (86.2 mW in all) | 2.0% at 4 and 3 mW | sign-off `ir` |
 | 8x8 throughput | at most 64 cycles (53.3 ns) | 64 | 64 | goal `lane_cycles_8x8_scaled` |
 | 4x4 inverse latency, isolated and on the workload | at most 20 cycles (16.7 ns) | 20 and 20 | 20 and 20 | goals |
 | outline and pins of 1.0 | 197.424 x 124.2 um, at most 24,521 um2 | 24,520 um2, pins, order and straps equal | the same | goal `die_area_um2`, sign-off `frozen`, `make grade-check-lef` |
@@ -101,7 +101,7 @@ Known limitations:
 
 ## Status
 
-Every target of the requirements and every locked goal is met by both release runs, and the project's own checks pass on both layouts. RTL freeze stands at commit `0bfc62c`; release 1.1 changes it only through `eco/`.
+Every target of the requirements and every locked goal is met by the release runs of 1.0, 1.1 and 2.0, and the project's own checks pass on the three layouts. RTL freeze stands at commit `0bfc62c`; releases 1.1 and 2.0 change it only through `eco/`. The release run of 2.0 rebuilt the 1.0 database bit for bit: its DEF, routed netlist and synthesized netlist equal those of the build of commit `d65b4d5`, made before the grade's work.
 
 Closed:
 
@@ -116,9 +116,9 @@ Closed:
 - the project's own checks in the place-and-route tool where it serves, each planted again as a fault under sign-off;
 - release 1.0;
 - release 1.1: the functional ECO, its sign-off against the 1.0 layout, its views and its equivalence proofs;
-- the 1.2 GHz grade: its plan and review, constraints, settings and build, a layout that passed a whole sign-off run and the project's own checks, its views and the equivalence proof of its placed netlist.
+- release 2.0, the 1.2 GHz grade: its plan and review, constraints, settings and build, its sign-off under the release bars, the project's own checks on its layout, its views and the equivalence proof of its placed netlist.
 
-Open: the known limitations above, the items open in release 1.1, and the release run of 2.0.
+Open: the known limitations above, and the items open in release 1.1, which hold for 2.0 as well.
 
 ## Reference model
 
