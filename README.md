@@ -97,6 +97,7 @@ Known limitations:
 - One mutant of the drawn set survives in sign-off: a load of the inverse lane's scaling register, which a property proof (`make test-formal`) shows changes no port or register that the specification defines. The inverse lane's gate-enable mutant is caught only by the gate bench, which sign-off runs as an extra bench that does not count at a release.
 - 1,078 hold buffers remain on direct transfers between units, whose clock paths part at the unit clock gates beside the root; they are left as they are because the gates stand there for the parked power.
 - The timing models cover the `func` mode only. The chip must give the AXI4-Lite ports a multicycle of two `clk` cycles, as the integration notes state, and must land its grid on every M9 strap at least every 24 um, which is an assumption about the chip grid.
+- The 1.0 scan reorder after the clock tree walks back from each chain's `scan_out` through buffers, and would rewire a buffer that repair put on a flop's output if that buffer also fed logic. On the 1.0 layout no chain end passes such a buffer, which sign-off's `rtl` and `equiv` checks of 1.0 confirm, so the 1.0 script is left as it is. The grade's reorder stops at such a net (run record The 1.2 GHz grade).
 - Sign-off's DRC deck runs on a sample of 52 of the die's 260 windows a run. Four draws passed on this layout (the release run and seeds 2 to 4, see the run record); windows that none of them drew were not checked.
 
 ## Status
