@@ -169,8 +169,11 @@ Release run
 Release 2.0 is commit ``b44620f``. ``make signoff SIGNOFF_FLAGS=--release``
 on a clean checkout of it (8 threads for the flows, 4 jobs for each sign-off
 run) rebuilt the three layouts, ran the three sign-off configurations side by
-side and then every own check, view check and equivalence proof, in 66
-minutes, and ended with exit 0:
+side and then every own check, view check and equivalence proof, and ended
+with exit 0. The whole command took 66 minutes on this machine (15 cores):
+the flows and views 6 minutes, the three sign-off runs side by side 45, and
+the own checks, view checks and proofs 14, as read from the times of the
+files that each part wrote. The time depends on the machine.
 
 ::
 

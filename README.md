@@ -127,7 +127,7 @@ The reference model is `model/rte_model_pkg.sv`, a SystemVerilog package. `tile`
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's check and the unit tests in the simulator, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow from synthesis through placement with scan stitched, placed timing, the floorplan check, the equivalence proof of the placed netlist and sign-off's early checks on the placed DEF. It also proves the scaling register's hold property (`make test-formal`). For the 1.2 GHz grade CI runs sign-off's function checks at 0.833 ns, the grade's flow through placement with the same checks, the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks. `make signoff` rebuilds every stage to GDS and the hand-off views of release 1.0, the change of release 1.1 and the 1.2 GHz grade, runs the whole sign-off of the three configurations side by side (`signoff/bullhead_rte.toml`, `signoff/bullhead_rte_eco.toml` and `signoff/bullhead_rte_1200.toml`), and then the floorplan check, the project's own checks and the checks of the views on each layout, and the equivalence proofs of the change and of the grade; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. The three sign-off runs side by side, at four jobs each, took 66 minutes in all on 15 cores and used up to about 44 GB of memory. CI also runs the patched bench of release 1.1. `make own-checks` runs the project's own checks on the final layout, `make handoff` writes the hand-off views, and `make views` renews the committed ones.
+The test command is `make ci`. It runs the reference model's check and the unit tests in the simulator, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow from synthesis through placement with scan stitched, placed timing, the floorplan check, the equivalence proof of the placed netlist and sign-off's early checks on the placed DEF. It also proves the scaling register's hold property (`make test-formal`). For the 1.2 GHz grade CI runs sign-off's function checks at 0.833 ns, the grade's flow through placement with the same checks, the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks. `make signoff` rebuilds every stage to GDS and the hand-off views of release 1.0, the change of release 1.1 and the 1.2 GHz grade, runs the whole sign-off of the three configurations side by side (`signoff/bullhead_rte.toml`, `signoff/bullhead_rte_eco.toml` and `signoff/bullhead_rte_1200.toml`), and then the floorplan check, the project's own checks and the checks of the views on each layout, and the equivalence proofs of the change and of the grade; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. On 15 cores the whole `make signoff` of the three configurations took 66 minutes: 6 for the flows and views, 45 for the three sign-off runs side by side at four jobs each, which used up to about 44 GB of memory, and 14 for the own checks, view checks and proofs. CI also runs the patched bench of release 1.1. `make own-checks` runs the project's own checks on the final layout, `make handoff` writes the hand-off views, and `make views` renews the committed ones.
 
 Needed on the machine:
 
