@@ -14,27 +14,34 @@ comma := ,
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 
-# the 1.2 GHz grade is built by make grade-TARGET, into its own folder, from
-# the patched RTL of release 1.1, with its own constraints and settings. Its
-# stages run the 1.0 scripts through flow/1200/stage.tcl, which reads the
-# grade's settings after 1.0's, or the grade's own script where it has one.
+# a derivative of release 1.1 is built by make grade-TARGET (the 1.2 GHz grade,
+# GRADE=1200) or make compact-TARGET (the compact derivative, GRADE=compact),
+# into its own folder, from the patched RTL of release 1.1, with its own
+# settings. Its stages run the 1.0 scripts through flow/GRADE/stage.tcl, which
+# reads the derivative's settings after 1.0's, or its own script where it has
+# one. The grade has its own constraints; the compact derivative keeps 1.0's.
 GRADE ?=
-CONSTRAINTS_DIR := constraints$(if $(GRADE),/$(GRADE))
+DERIVATIVE := $(if $(filter 1200,$(GRADE)),grade,$(GRADE))
+RELEASE := $(if $(filter 1200,$(GRADE)),2.0,$(if $(filter compact,$(GRADE)),3.0))
+CONSTRAINTS_DIR := constraints$(if $(filter 1200,$(GRADE)),/$(GRADE))
 ifneq ($(GRADE),)
-ECO_BUILD ?= $(patsubst %/grade,%/eco,$(BUILD))
-BASE_BUILD ?= $(patsubst %/grade,%/flow,$(BUILD))
+ECO_BUILD ?= $(patsubst %/$(DERIVATIVE),%/eco,$(BUILD))
+BASE_BUILD ?= $(patsubst %/$(DERIVATIVE),%/flow,$(BUILD))
 GRADE_RTL ?= $(ECO_BUILD)/rtl
 export FLOW_CONSTRAINTS := $(CONSTRAINTS_DIR)
 export FLOW_RTL := $(GRADE_RTL)
 SYNTH_SCRIPT := tools/synth_$(GRADE).tcl
 endif
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(GRADE),_$(GRADE)).toml
-SIGNOFF_VARS := $(if $(GRADE),-D build=$(BASE_BUILD) -D grade=$(BUILD))
-ifneq ($(GRADE),)
+SIGNOFF_VARS := $(if $(GRADE),-D build=$(BASE_BUILD) -D eco=$(ECO_BUILD) -D $(DERIVATIVE)=$(BUILD))
+ifeq ($(GRADE),1200)
 DESIGN_JSON := $(BUILD)/design.json
 POWER_SDC := $(CONSTRAINTS_DIR)/func.sdc
 INSERTION_SDC := $(CONSTRAINTS_DIR)/func.sdc
 POWER_PLUSARGS := +test=workload +period_ns=$(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])' 2>/dev/null)
+endif
+ifeq ($(GRADE),compact)
+DESIGN_JSON := $(ECO_BUILD)/design.json
 endif
 pnr = $(if $(GRADE),FLOW_STAGE=$(1) $(PNR) flow/$(GRADE)/stage.tcl,$(PNR) $(1))
 view = $(if $(GRADE),FLOW_STAGE=$(1) $(OPENROAD_VIEW) flow/$(GRADE)/stage.tcl,$(OPENROAD_VIEW) $(1))
@@ -140,7 +147,7 @@ $(STAMPS)/views.$(views_KEY): | $(STAMPS)/gds.$(gds_KEY)
 handoff: $(STAMPS)/views.$(views_KEY)
 
 # the committed abstract and models, renewed from a build
-VIEWS_COMMITTED := views$(if $(GRADE),/2.0)
+VIEWS_COMMITTED := views$(if $(RELEASE),/$(RELEASE))
 views: handoff
 	mkdir -p $(VIEWS_COMMITTED)
 	cp $(VIEWS)/$(DESIGN).lef $(addprefix $(VIEWS)/$(DESIGN)_,$(addsuffix .lib,$(VIEW_CORNERS))) $(VIEWS_COMMITTED)/
@@ -166,7 +173,7 @@ check_lef = CHECK_LEF=$(1) CHECK_NETLIST=$(VIEWS)/$(DESIGN).v CHECK_SOURCES=$(SI
 
 check-lef: handoff
 	$(call own_check,check_lef,$(call check_lef,$(VIEWS)/$(DESIGN).lef))
-ifneq ($(GRADE),)
+ifeq ($(GRADE),1200)
 	cmp <(sed -n '/^  PIN /,/^  END /p' views/$(DESIGN).lef) <(sed -n '/^  PIN /,/^  END /p' $(VIEWS)/$(DESIGN).lef) \
 	  && echo "the pins and supply shapes of the grade's abstract are those of 1.0"
 endif
@@ -200,9 +207,11 @@ $(eval $(call timing_mode,shift))
 timing: timing_func timing_shift
 
 # floorplan and scan targets held against the placed design
-check_floorplan_KEY := $(call hash,$(detail_place_KEY),scripts/check_floorplan.tcl $(FLOW_COMMON))
+# (the compact derivative's outline, pins and spare cells have a check of their own)
+FLOORPLAN_CHECK := scripts/check_floorplan$(if $(filter compact,$(GRADE)),_compact).tcl
+check_floorplan_KEY := $(call hash,$(detail_place_KEY),$(FLOORPLAN_CHECK) $(FLOW_COMMON))
 $(STAMPS)/check_floorplan.$(check_floorplan_KEY): | $(STAMPS)/detail_place.$(detail_place_KEY)
-	$(call run_stage,check_floorplan,CHECK_DEF=$(BUILD)/place/placed.def $(call pnr,scripts/check_floorplan.tcl),\
+	$(call run_stage,check_floorplan,CHECK_DEF=$(BUILD)/place/placed.def $(call pnr,$(FLOORPLAN_CHECK)),\
 	  grep -q '^check_floorplan: [0-9]* passed$(comma) 0 failed$$' $(LOGS)/check_floorplan.log)
 
 check-floorplan: $(STAMPS)/check_floorplan.$(check_floorplan_KEY)
@@ -440,6 +449,14 @@ grade-design: eco-rtl
 
 grade-%: grade-design
 	$(GRADE_MAKE) $*
+
+# the compact derivative (release 3.0): make compact-TARGET runs TARGET in its
+# own folder, with the patched RTL and release 1.1's design description
+COMPACT_BUILD ?= $(patsubst %/flow,%/compact,$(BUILD))
+COMPACT_MAKE = $(MAKE) --no-print-directory GRADE=compact BUILD=$(COMPACT_BUILD) BASE_BUILD=$(BUILD) ECO_BUILD=$(ECO_BUILD)
+
+compact-%: eco-rtl
+	$(COMPACT_MAKE) $*
 
 ci: ci-tests ci-flow grade-ci-flow
 

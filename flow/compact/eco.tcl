@@ -1,0 +1,1 @@
+source flow/1200/eco.tcl
