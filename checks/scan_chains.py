@@ -8,6 +8,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("--chains", type=int, default=16)
 parser.add_argument("--plusargs", required=True, help="file for the testbench's chain lengths and polarities")
+parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare flops, which stand on no chain while unused")
 arguments = parser.parse_args()
 
 try:
@@ -70,12 +71,23 @@ for chain in range(arguments.chains):
     print(f"chain {chain}: {length} flops, scan_out {'inverted' if inverted else 'in phase'}")
     plusargs += [f"+length_{chain}={length}", f"+invert_{chain}={inverted}"]
 
-missing = flops - on_chain
+# a spare flop stands on no chain only while it is unused, with its data and
+# scan inputs on a tie cell
+def tied(net):
+    while net in aliases:
+        net = aliases[net]
+    return net in drivers and drivers[net][0].startswith("TIE")
+
+spares = {name for cell, name, pins in cells
+          if name in flops and name.startswith(arguments.spare_prefix)
+          and all(tied(pins.get(pin)) for pin in ("D", "SI", "SE"))}
+missing = flops - on_chain - spares
 if missing:
     failures += 1
     print(f"FAIL  {len(missing)} flops on no chain, first {sorted(missing)[0]}")
 
 with open(arguments.plusargs, "w") as file:
     file.write("\n".join(plusargs) + "\n")
-print(f"scan_chains: {len(plusargs) // 2} of {arguments.chains} chains traced, {len(on_chain)} of {len(flops)} flops on them")
+print(f"scan_chains: {len(plusargs) // 2} of {arguments.chains} chains traced, {len(on_chain)} of {len(flops) - len(spares)} flops on them, "
+      f"{len(spares)} spare flops on none")
 sys.exit(1 if failures else 0)
