@@ -46,3 +46,27 @@ test-grade-function: grade-design
 ci-tests: test-model test-units test-formal test-function test-eco-function test-grade-function
 
 .PHONY: test-model test-units test-formal test-function test-eco-function test-grade-function ci-tests
+
+# the compact derivative's floorplan check against faults planted in copies of
+# its placed DEF, each caught by its own line
+FLOORPLAN_FAULTS = $(FAULTS)/floorplan
+check_floorplan_compact = CHECK_DEF=$(1) $(call pnr,scripts/check_floorplan_compact.tcl)
+
+floorplan-faults: detail_place
+	@$(if $(filter compact,$(GRADE)),true,echo "floorplan faults are planted in the compact derivative: make compact-floorplan-faults"; exit 1)
+	@rm -rf $(FLOORPLAN_FAULTS) && mkdir -p $(FLOORPLAN_FAULTS)
+	@python3 tests/faults/compact/spare_cluster.py $(BUILD)/place/placed.def $(FLOORPLAN_FAULTS)/spare_cluster.def
+	$(call expect_failure,floorplan/spare_cluster,FAIL  every point of the rows within 16 um of a spare group,\
+	  $(call check_floorplan_compact,$(FLOORPLAN_FAULTS)/spare_cluster.def))
+	@python3 tests/faults/compact/spare_on_chain.py $(BUILD)/place/placed.def $(FLOORPLAN_FAULTS)/spare_on_chain.def
+	$(call expect_failure,floorplan/spare_on_chain,FAIL  every spare input on its group.s tie net,\
+	  $(call check_floorplan_compact,$(FLOORPLAN_FAULTS)/spare_on_chain.def))
+	@python3 tests/faults/compact/wide_outline.py $(BUILD)/place/placed.def $(FLOORPLAN_FAULTS)/wide_outline.def
+	$(call expect_failure,floorplan/wide_outline,FAIL  die 1.24 to 1.26 wide for 1 high,\
+	  $(call check_floorplan_compact,$(FLOORPLAN_FAULTS)/wide_outline.def))
+	@sed -f tests/faults/compact/swapped_north_pins.sed $(BUILD)/place/placed.def > $(FLOORPLAN_FAULTS)/swapped_north_pins.def
+	$(call expect_failure,floorplan/swapped_north_pins,FAIL  north pins in the quantizer.s pin order,\
+	  $(call check_floorplan_compact,$(FLOORPLAN_FAULTS)/swapped_north_pins.def))
+	@echo "floorplan faults: 4 planted, 4 caught"
+
+.PHONY: floorplan-faults
