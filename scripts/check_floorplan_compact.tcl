@@ -443,8 +443,23 @@ set mix_text [join [lmap {master count} $wanted_mix { list $count [string tolowe
 check "every spare group of $mix_text" [expr {[dict size $groups] > 0 && ![llength $wrong_mix]}] \
   "[llength $wrong_mix] groups differ [lrange $wrong_mix 0 4]"
 
-# tie, clock and output connections of the spares
+# tie, clock and output connections of the spares. A spare flop takes the
+# clock of its neighbours up to the first gate below the root, so its clock is
+# clk or the output of a gate clocked from clk.
 set clock_net [[$block findBTerm clk] getNet]
+set first_clocks [list $clock_net]
+foreach iterm [$clock_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  foreach output [$gate getITerms] {
+    if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+      lappend first_clocks [$output getNet]
+    }
+  }
+}
+set root_clocked 0
 set untied {}
 set unclocked {}
 set driving {}
@@ -471,8 +486,10 @@ dict for {group members} $groups {
       set net [$iterm getNet]
       if {[$mterm getIoType] eq "INPUT"} {
         if {$sequential && [$mterm getName] eq "CLK"} {
-          if {$net eq "NULL" || $net ne $clock_net} {
+          if {$net eq "NULL" || $net ni $first_clocks} {
             lappend unclocked $pin
+          } elseif {$net eq $clock_net} {
+            incr root_clocked
           }
         } elseif {$tie_net eq "NULL" || $net ne $tie_net} {
           lappend untied $pin
@@ -485,8 +502,8 @@ dict for {group members} $groups {
 }
 check "every spare input on its group's tie net" [expr {[dict size $groups] > 0 && ![llength $untied]}] \
   "[llength $untied] pins off it [lrange $untied 0 4]"
-check "every spare flop clocked from clk" [expr {$spare_flops > 0 && ![llength $unclocked]}] \
-  "[expr {$spare_flops - [llength $unclocked]}] of $spare_flops [lrange $unclocked 0 4]"
+check "every spare flop clocked from clk or a gate on clk" [expr {$spare_flops > 0 && ![llength $unclocked]}] \
+  "$root_clocked on clk, [expr {$spare_flops - $root_clocked - [llength $unclocked]}] on gates, [llength $unclocked] elsewhere [lrange $unclocked 0 4]"
 check "every spare output open" [expr {[dict size $groups] > 0 && ![llength $driving]}] \
   "[llength $driving] outputs with loads [lrange $driving 0 4]"
 check "no spare flop on a scan chain" [expr {![llength $chained_spares]}] [lrange $chained_spares 0 4]
