@@ -52,7 +52,6 @@ check "signal layers M2 to M7" [expr {$signal_layers eq "M2-M7"}] $signal_layers
 check "16 scan chains" [expr {$scan_chains == 16}] $scan_chains
 check "supply pins on M8 and M9" [expr {$supply_pin_layers eq {M8 M9}}] $supply_pin_layers
 
-
 # outline of the derivative
 set die [$block getDieArea]
 set width [expr {[um [$die xMax]] - [um [$die xMin]]}]
