@@ -348,20 +348,40 @@ eco-equivalence: $(STAMPS)/eco_equivalence.$(eco_equivalence_KEY)
 # SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-signoff: handoff eco-handoff grade-handoff
-	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1_0.log 2>&1 & release_1_0=$$!; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) -D eco=$(ECO_BUILD) $(SIGNOFF_FLAGS) \
-	  > $(BUILD)/signoff_1_1.log 2>&1 & release_1_1=$$!; \
-	signoff run signoff/$(DESIGN)_1200.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) -D eco=$(ECO_BUILD) -D grade=$(GRADE_BUILD) \
-	  $(SIGNOFF_FLAGS) > $(BUILD)/signoff_2_0.log 2>&1 & release_2_0=$$!; \
-	wait $$release_1_0 || status=1; \
-	wait $$release_1_1 || status=1; \
-	wait $$release_2_0 || status=1; \
-	for release in 1_0 1_1 2_0; do echo "== release $$release"; tail -n 40 $(BUILD)/signoff_$$release.log; done; \
+SIGNOFF_START := $(shell date +%s)
+
+# one sign-off run of each release, its output in build/flow/signoff_RELEASE.log
+signoff_run_1_0 = signoff run signoff/$(DESIGN).toml -D build=$(BUILD)
+signoff_run_1_1 = signoff run signoff/$(DESIGN)_eco.toml -D build=$(BUILD) -D eco=$(ECO_BUILD)
+signoff_run_2_0 = signoff run signoff/$(DESIGN)_1200.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -D grade=$(GRADE_BUILD)
+signoff_run_3_0 = signoff run signoff/$(DESIGN)_compact.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -D compact=$(COMPACT_BUILD)
+SIGNOFF_RELEASES := 1_0 1_1 2_0 3_0
+
+signoff-run-%:
+	$(signoff_run_$*) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$*.log 2>&1
+
+# three sign-off runs side by side took up to 44 GB of the machine's 48, so no
+# more than SIGNOFF_PARALLEL run at once, and the peak of the memory in use is
+# recorded while they run
+SIGNOFF_PARALLEL ?= 3
+signoff: handoff eco-handoff grade-handoff compact-handoff
+	@status=0; started=$$(date +%s); \
+	( peak=0; while sleep 10; do used=$$(free -m | awk '/^Mem:/ { print $$3 }'); \
+	  if [ $$used -gt $$peak ]; then peak=$$used; echo $$peak > $(BUILD)/signoff_memory_mb.txt; fi; done ) & sampler=$$!; \
+	echo $(SIGNOFF_RELEASES) | tr ' ' '\n' | xargs -P $(SIGNOFF_PARALLEL) -I RELEASE \
+	  $(MAKE) --no-print-directory BUILD=$(BUILD) signoff-run-RELEASE || status=1; \
+	kill $$sampler; signed=$$(date +%s); \
+	for release in $(SIGNOFF_RELEASES); do echo "== release $$release"; tail -n 40 $(BUILD)/signoff_$$release.log; done; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) check-floorplan own-checks check-views check-lef || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) eco-check-floorplan eco-own-checks eco-check-views eco-check-lef eco-equivalence || status=1; \
 	$(GRADE_MAKE) check-floorplan own-checks check-views check-lef equivalence || status=1; \
+	$(COMPACT_MAKE) check-floorplan own-checks check-views check-lef equivalence || status=1; \
+	ended=$$(date +%s); \
+	{ echo "flows and views $$(( (started - $(SIGNOFF_START) + 30) / 60 )) min"; \
+	  echo "sign-off runs, at most $(SIGNOFF_PARALLEL) at once with $(SIGNOFF_JOBS) jobs each, $$(( (signed - started + 30) / 60 )) min"; \
+	  echo "own checks, view checks and proofs $$(( (ended - signed + 30) / 60 )) min"; \
+	  echo "in all $$(( (ended - $(SIGNOFF_START) + 30) / 60 )) min"; \
+	  echo "peak memory in use during the sign-off runs $$(cat $(BUILD)/signoff_memory_mb.txt) MB"; } | tee $(BUILD)/signoff_times.txt; \
 	exit $$status
 
 # the sign-off command's early checks on the placed DEF
@@ -370,7 +390,7 @@ early: detail_place
 
 # a picture of the placed design
 picture: detail_place
-	PICTURE=runs/placed.png $(call view,scripts/picture.tcl) > $(LOGS)/picture.log 2>&1 || { tail -n 20 $(LOGS)/picture.log; exit 1; }
+	PICTURE=runs/placed$(if $(GRADE),_$(GRADE)).png $(call view,scripts/picture.tcl) > $(LOGS)/picture.log 2>&1 || { tail -n 20 $(LOGS)/picture.log; exit 1; }
 
 # a picture of the routed design
 picture-routed: gds
@@ -458,7 +478,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory GRADE=compact BUILD=$(COMPACT_BUILD)
 compact-%: eco-rtl
 	$(COMPACT_MAKE) $*
 
-ci: ci-tests ci-flow grade-ci-flow
+ci: ci-tests ci-flow grade-ci-flow compact-ci-flow
 
 include tests/tests.mk
 include checks/checks.mk

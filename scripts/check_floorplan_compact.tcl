@@ -198,14 +198,19 @@ set banks [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBB
 if {[llength $banks] == 4} {
   check "banks mirrored in pairs" [expr {[lmap bank $banks { $bank getOrient }] eq {MY R0 MY R0}}] \
     [lmap bank $banks { $bank getOrient }]
+  # the row stands one halo above the core edge, with routing below it
   set row_ok 1
+  set bottoms {}
   foreach bank $banks {
     set box [$bank getBBox]
-    if {[um [$box yMin]] - $core_bottom > $macro_halo || [um [$box xMax]] > $core_left + 0.75 * $core_width} {
+    lappend bottoms [format %.3f [um [$box yMin]]]
+    if {[um [$box yMin]] - $core_bottom > 2 * $macro_halo || [um [$box xMax]] > $core_left + 0.75 * $core_width} {
       set row_ok 0
     }
   }
-  check "banks in one row along the south-west edge" $row_ok
+  check "banks in one row along the south-west edge" [expr {$row_ok && [llength [lsort -unique $bottoms]] == 1}] \
+    "bottom at [lsort -unique $bottoms] um"
+
 }
 
 # transpose buffers with the pin edge towards their lane's logic

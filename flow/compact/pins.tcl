@@ -77,13 +77,25 @@ foreach bank [macros_of $bank_master] {
 }
 set south_begin [expr {$bank_east + $macro_halo}]
 
-# the clock enters at the west end of that stretch, the point of the south edge
-# nearest the far corners of the lanes, to keep the insertion delay short
+# the clock enters in the middle of the bank channel nearest the middle of the
+# edge, because from the east end of the bank row the north-west corner of the
+# taller core lies 248 um away and the latest flops came within 3 ps of the
+# insertion limit at global route
+set banks [lsort -real -index 1 [lmap bank [macros_of $bank_master] { list $bank [microns [[$bank getBBox] xMin]] }]]
+set clock_x 0
+for {set index 1} {$index < [llength $banks]} {incr index} {
+  set west_bank [lindex $banks [expr {$index - 1}] 0]
+  set west [microns [[$west_bank getBBox] xMax]]
+  set east [lindex $banks $index 1]
+  if {$east - $west > 4 * $macro_halo && abs(($west + $east) / 2 - $middle) < abs($clock_x - $middle)} {
+    set clock_x [expr {($west + $east) / 2}]
+  }
+}
 set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer [lindex $pin_layers_vertical 0]]]
 set positions [$grid getGridX]
 set origin [microns [lindex $positions 0]]
 set pitch [microns [expr {[lindex $positions 1] - [lindex $positions 0]}]]
-set clock_x [expr {$origin + ceil(($south_begin - $origin) / $pitch) * $pitch}]
+set clock_x [expr {$origin + round(($clock_x - $origin) / $pitch) * $pitch}]
 place_pin -pin_name clk -layer [lindex $pin_layers_vertical 0] -location [list $clock_x 0] -force_to_die_boundary
 
 set_io_pin_constraint -pin_names [ports_in_order {s_axi_* rst_n axi_phase scan_*}] \
