@@ -159,7 +159,14 @@ own-checks-faults:
 	$(call own_fault,lanes_slvt,FAIL  SLVT .* limit,$(call slvt_share,$(FAULTS_OUT)/lanes_slvt.v))
 	$(call own_fault,swapped_windows,FAIL  parked at .* of full load,\
 	  $(call idle_power,$(POWER_NETLIST),$(FAULTS_OUT)/idle_power,tests/faults/checks/swapped_windows.sed))
+ifeq ($(GRADE),compact)
+	@sed -f tests/faults/checks/used_spare.sed $(SCAN_NETLIST) > $(FAULTS_OUT)/used_spare.v
+	$(call own_fault,used_spare,FAIL  1 flops on no chain$(comma) first spare_,\
+	  $(CHECK_PYTHON) checks/scan_chains.py $(FAULTS_OUT)/used_spare.v --plusargs $(FAULTS_OUT)/used_spare.args)
+	@echo "own checks faults: 7 planted, 7 caught"
+else
 	@echo "own checks faults: 6 planted, 6 caught"
+endif
 
 .PHONY: check-scan-shift check-reset-state check-utilization check-insertion-delay check-slvt-share check-idle-power \
 	own-checks own-checks-faults
