@@ -278,3 +278,67 @@ The plan of the 1.2 GHz grade (Bullhead-RTE 1.2 GHz grade) was reviewed before t
      - Each is marked as an estimate in the plan.
      - document change
      - closed
+
+Compact derivative review
+-------------------------
+
+The plan of the compact derivative (Bullhead-RTE compact derivative) was reviewed before the derivative's first placement, against the requirements, the derivative's locked limits and the specification. The reviewer recomputed the outline, the utilization at each stage, the north pin pitches and track counts, the port budgets across the smaller core (every reset-gated handshake within about 145 um of its pin, against 150 um), the lane credits, the coefficient broadcast (half a lane 40.5 um against 49 um), the spare counts and the area table, and worked the cases of congestion, IR drop, scan shift, the parked state and a metal-only change. C1 to C8 were found, and the plan was corrected before the first placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - Detailed routing starts only with no overflow at global route, which neither 1.0 (27 tracks) nor 2.0 (13) reached, and every track carries about 7% more demand (16% less room where 1.0 used 70%). The plan named no step that lowers overflow, so the flow would stop before detailed routing.
+     - high
+     - The plan names the measures in order, each at the cause that the congestion report shows, judged at global route.
+     - run record The compact floorplan
+     - closed: the overflow went from 7 and 26 tracks to 0 by two macro changes (transpose buffers in columns, bank row one halo up), with the clock pin moved between them
+   * - C2
+     - A spare flop clocked from the root and taken into a gated unit parts from its neighbours at the root, the class that took 1,078 hold buffers in 1.0, and no group holds a delay cell.
+     - medium
+     - The spare flop takes the clock of its nearest register up to that unit's gate, and every group holds an HB1xp67. The recipe of a change checks hold at FF.
+     - floorplan check (spare clocks), ``spare_cells.rpt``
+     - closed
+   * - C3
+     - A used spare flop keeps its scan inputs tied and stands on no chain, and the scan check, which finds spares by name, would pass it.
+     - medium
+     - The plan gives the splice into a chain of 772 flops. The scan check exempts a spare flop only while its data, scan input and scan enable are on a tie cell.
+     - own check ``scan-shift`` and its planted fault ``used_spare``
+     - closed
+   * - C4
+     - No spare flop has ``axi_clk``, and one on ``clk`` that captures ``s_axi_wdata`` misses the 1.1 ns budget by about 100 ps.
+     - medium
+     - The group nearest the AXI4-Lite registers takes ``axi_clk``.
+     - ``spare_cells.rpt`` (2 flops on ``axi_clk``)
+     - closed
+   * - C5
+     - The 15 um gaps with 2 um halos leave row pieces of 11 to 13 um, under the 14 um that the plan gave as the least for a tap.
+     - medium
+     - The tap stage puts a tap at both ends of every row piece, so the rule does not bind here (1.0's 11 um channel holds 312 taps). The plan says so.
+     - sign-off ``placement`` (taps)
+     - closed
+   * - C6
+     - The parked state counted the spare flops' clock pins but not an ungated branch across the core that would feed them.
+     - low
+     - With C2 the spare flops hang on their unit's clock, so no such branch exists.
+     - own check ``idle-power``
+     - closed: 5.1% parked
+   * - C7
+     - The plan took about 900 hold buffers between units from shorter branches, but the unit gates stand beside the root in both layouts and the longest branch is no shorter.
+     - low
+     - The class is planned at 1.0's count, 2,375 to 2,600 buffers in all.
+     - the hold buffer reports of the routed layout
+     - closed: 2,062 in all, 877 between registers, with the clock in the bank channel
+   * - C8
+     - A larger outline near 1.25:1 exists (163.836 x 131.22 um, 21,498.6 um2), 1.0's north pins were quoted per group without the middle gap, M8 keeps 10 or 11 straps (only M9 goes from 16 to 13), 65 feed points not 68, and the area margin took the scan twins as scaling with the synthesized area.
+     - low
+     - The outline is 163.836 x 131.22 um. The plan's pin, strap, feed point and area figures are corrected, and the area margin is 30 um2 with fewer spare groups as the fallback.
+     - document change
+     - closed
