@@ -1,5 +1,5 @@
 Bullhead-RTE compact derivative
-==============================
+===============================
 
 The compact derivative is release 1.1's function at 1.0 GHz, laid out anew for a core floorplan whose engine slot is 1.25:1 and at most 21,500 um2, and released as 3.0. The RTL is release 1.1's (the frozen RTL with ``eco/rtl.patch``), the testbench is release 1.1's, and the constraints are 1.0's in both modes, unchanged. It is not a drop-in for 1.0: the outline and the pin positions change, while the pin sides, the pin layers and the quantizer's pin order stay. It is the first base layout with spare cells, so that a later change can be made in the metal layers alone. Releases 1.0, 1.1 and 2.0 stay as they are.
 

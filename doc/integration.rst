@@ -222,6 +222,93 @@ Release 2.0 is the 1.2 GHz grade of release 1.1's function (Bullhead-RTE 1.2 GHz
 
 At 1.2 GHz the requirements' 4 mW for a bank and 3 mW for a transpose buffer at full activity become 4.8 and 3.6 mW, because a memory's power follows its access rate. The grade's power report in the release run of commit ``b44620f`` gives each bank 2.805 to 2.815 mW at the workload's activity and each transpose buffer 6.58 to 6.60 mW. Each bank therefore gets 2.00 mW added, the largest gap to 4.8 mW rounded up, and carries 4.805 to 4.815 mW, and the buffers get nothing. The block draws 86.17 mW on the workload, against 70.07 mW at 1.0 GHz. The ``ir`` check of the same run gives a worst drop of 16.8 mV (2.40%) on VDD and 12.2 mV (1.74%) on VSS, so the chip grid may drop at most 0.6% between its supply and the block's feed points.
 
+The compact derivative
+----------------------
+
+Release 3.0 is release 1.1's function at 1.0 GHz in a compact outline for an engine slot of 1.25:1 and at most 21,500 um2 (Bullhead-RTE compact derivative). It is not a drop-in for 1.0: the outline and the pin positions differ. The pin sides, the pin layers, the quantizer's pin order, the constraints of both modes, the port budgets, the clocks and their insertion target, resets, scan and the AXI4-Lite convention are those of release 1.1. ``make compact-handoff`` writes its views into ``build/compact/views``, and its abstract and three timing models are committed in ``views/3.0/``. The chip must use the derivative's netlist, GDS, SPEF and models together.
+
+The die is 163.836 x 131.22 um (21,498.6 um2, 1.249:1), with the core 1.08 um inside it on every side. Positions are measured along the edge from its west or south end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - span (um)
+     - count
+   * - north, west half
+     - ``coef_valid``, ``coef_ready``, ``coef_last``, ``coef_tag[0:1]``, ``coef_region[0:1]``, ``coef_data[0:255]``, west to east, M5 and M7 alternately
+     - 4.1 to 79.8
+     - 263
+   * - north, east half
+     - ``dq_data[0:255]``, ``dq_rate[0:15]``, ``dq_tag[0:1]``, ``dq_region[0:1]``, ``dq_last``, ``dq_ready``, ``dq_valid``, west to east, M5 and M7 alternately
+     - 84.1 to 159.7
+     - 279
+   * - west
+     - ``res_*`` and ``desc_*``, M4 and M6
+     - 0.8 to 130.2
+     - 137
+   * - east
+     - ``rec_*`` and ``cost_*``, M4 and M6
+     - 7.4 to 91.2
+     - 137
+   * - south
+     - ``clk`` at 92.7 um, between the banks; then ``rst_n``, ``axi_phase``, ``s_axi_*`` and ``scan_*`` east of the bank row, M5 and M7
+     - 92.7 to 163.0
+     - 135
+
+On the west, east and south edges the order within an edge follows the placement of the logic behind the pins and is given by the LEF. ``make compact-check-lef`` holds the abstract to this map, to the netlist's ports and to the feed points below.
+
+The M8 and M9 straps have 1.0's width (1.6 um) and pitch (VDD and VSS alternating every 6 um), placed from the core's origin as in 1.0: 13 VDD and 14 VSS straps on M9 running south to north, 11 VDD and 12 VSS straps on M8 running west to east. The chip grid rule is 1.0's: it must land on every M9 strap, at least once every 24 um along it, starting 12 um from the strap's south end, which gives 65 feed points on VDD and 70 on VSS (``make compact-power-sources``). Below M8 the grid is 1.0's design. The banks carry 4 mW each as in 1.0 (1.60 mW added to their Liberty power) and the transpose buffers their Liberty power. With these feeds the derivative's own drop is IR_FIGURES.
+
+The derivative carries 80 groups of spare cells for metal-only changes, 960 cells and 103.8 um2 (1.03% of its standard-cell area at placement). Each group holds two NAND2x1, two NOR2x1, two INVx2, a BUFx2, an AOI22x1, an OAI22x1, an HB1xp67 delay cell, an SDFHx1 scan flop and a TIELOx1 that holds every input of the group low; all are RVT and every output is open. Their names begin with ``spare_gNN_`` (``spare_g07_nand2x1_0``, ``spare_g07_tie``), and the tie net of group NN is ``spare_gNN_tie_lo``. Every point of the standard-cell rows lies within 12.7 um of a group. The spare flops stand on no scan chain, and each takes the clock of its nearest register's unit gate, the root, or for the group nearest the AXI4-Lite registers ``axi_clk``. By ninth of the core (the floorplan check's table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - groups
+     - of each of NAND2x1, NOR2x1, INVx2
+     - of each of BUFx2, AOI22x1, OAI22x1, HB1xp67, SDFHx1, TIELOx1
+   * - north-west
+     - 10
+     - 20
+     - 10
+   * - north
+     - 11
+     - 22
+     - 11
+   * - north-east
+     - 10
+     - 20
+     - 10
+   * - west
+     - 9
+     - 18
+     - 9
+   * - centre
+     - 9
+     - 18
+     - 9
+   * - east
+     - 10
+     - 20
+     - 10
+   * - south-west
+     - 6
+     - 12
+     - 6
+   * - south
+     - 3
+     - 6
+     - 3
+   * - south-east
+     - 12
+     - 24
+     - 12
+
+A group counts in the region of its centre. A cell of a group can be legalized into the next region, which the check's table counts by cell. A change that takes a spare flop into a unit must splice it into the nearest chain of 772 flops (Bullhead-RTE compact derivative, Spare cells) and check hold at FF with the group's delay cell at hand.
+
 Estimates
 ---------
 

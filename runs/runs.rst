@@ -223,6 +223,30 @@ south edge.
      - 0
      - 317.8
      - 14,611
+   * - `The compact floorplan`_, first placement
+     - release 1.1 RTL at 1.0 ns in the compact outline, 56,520 cells
+     - global route
+     - 41.5
+     - not run
+     - 0
+     - 9.2
+     - not run
+     - 7 tracks
+     - not routed
+     - 347.2
+     - 14,662
+   * - `The compact floorplan`_, five changes later
+     - release 1.1 RTL at 1.0 ns in the compact outline, 56,520 cells
+     - GDS, full sign-off
+     - 30.6
+     - 49.3
+     - 0
+     - 9.7
+     - 2.8
+     - 0 tracks
+     - 0
+     - 320.5
+     - 14,595
 
 .. include:: 01_bring_up.rst
 .. include:: 02_first_rtl.rst
@@ -237,3 +261,4 @@ south edge.
 .. include:: 11_release.rst
 .. include:: 12_release_1_1.rst
 .. include:: 13_grade_1200.rst
+.. include:: 14_compact_floorplan.rst
