@@ -62,3 +62,24 @@ bullhead_rte_1200,setup_slack_ns,0.053739
 bullhead_rte_1200,synth_cells,56825
 bullhead_rte_1200,timed_endpoints,53688
 bullhead_rte_1200,wire_length_um,427688
+bullhead_rte_compact,bench_busy_end_ns,6332.5
+bullhead_rte_compact,bench_busy_start_ns,1350.5
+bullhead_rte_compact,bench_inverse_4x4_latency,20
+bullhead_rte_compact,bench_lane_cycles_8x8,64
+bullhead_rte_compact,bench_mac_columns,16
+bullhead_rte_compact,bench_parked_end_ns,14766
+bullhead_rte_compact,bench_parked_start_ns,9766
+bullhead_rte_compact,bench_workload_4x4_latency,20
+bullhead_rte_compact,cell_area_um2,10550.3
+bullhead_rte_compact,core_area_um2,20865.9
+bullhead_rte_compact,die_area_um2,21498.6
+bullhead_rte_compact,excepted_endpoints,0
+bullhead_rte_compact,exceptions,2
+bullhead_rte_compact,hold_slack_ns,0.002759
+bullhead_rte_compact,lane_cycles_8x8_scaled,64
+bullhead_rte_compact,period_ns,1
+bullhead_rte_compact,power_mw,69.3212
+bullhead_rte_compact,setup_slack_ns,0.049262
+bullhead_rte_compact,synth_cells,56520
+bullhead_rte_compact,timed_endpoints,53688
+bullhead_rte_compact,wire_length_um,397381
