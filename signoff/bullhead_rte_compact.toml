@@ -129,7 +129,9 @@ needs = ["$compact/final/bullhead_rte.v", "$compact/final/bullhead_rte.spef", "$
 [[fault]]
 name = "rotated_buffer"
 build = "sed -i -f tests/faults/checks/rotated_buffer.sed $compact/place/placed.def && rm -f $compact/stamps/check_floorplan.*"
-command = "make check-floorplan GRADE=compact BUILD=$compact THREADS=2"
+# the make recipe shows only the last 40 lines of a failed check, and this
+# check's orientation lines stand further up, so its FAIL lines are printed
+command = "make check-floorplan GRADE=compact BUILD=$compact THREADS=2 || { grep '^FAIL' $compact/logs/check_floorplan.log; exit 1; }"
 says = "oriented MY R270"
 release = true
 needs = ["$compact/place/placed.def"]
