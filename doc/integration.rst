@@ -259,7 +259,7 @@ The die is 163.836 x 131.22 um (21,498.6 um2, 1.249:1), with the core 1.08 um in
 
 On the west, east and south edges the order within an edge follows the placement of the logic behind the pins and is given by the LEF. ``make compact-check-lef`` holds the abstract to this map, to the netlist's ports and to the feed points below.
 
-The M8 and M9 straps have 1.0's width (1.6 um) and pitch (VDD and VSS alternating every 6 um), placed from the core's origin as in 1.0: 13 VDD and 14 VSS straps on M9 running south to north, 11 VDD and 12 VSS straps on M8 running west to east. The chip grid rule is 1.0's: it must land on every M9 strap, at least once every 24 um along it, starting 12 um from the strap's south end, which gives 65 feed points on VDD and 70 on VSS (``make compact-power-sources``). Below M8 the grid is 1.0's design. The banks carry 4 mW each as in 1.0 (1.60 mW added to their Liberty power) and the transpose buffers their Liberty power. With these feeds the derivative's own static drop is 2.09% on VDD (14.6 mV) and 1.51% on VSS (10.6 mV), highest at the forward lane's transpose buffers (sign-off's IR check in the run that recorded the derivative's figures).
+The M8 and M9 straps have 1.0's width (1.6 um) and pitch (VDD and VSS alternating every 6 um), placed from the core's origin as in 1.0: 13 VDD and 14 VSS straps on M9 running south to north, 11 VDD and 12 VSS straps on M8 running west to east. The chip grid rule is 1.0's: it must land on every M9 strap, at least once every 24 um along it, starting 12 um from the strap's south end, which gives 65 feed points on VDD and 70 on VSS (``make compact-power-sources``). Below M8 the grid is 1.0's design. The banks carry 4 mW each as in 1.0 (1.60 mW added to their Liberty power) and the transpose buffers their Liberty power. With these feeds the derivative's own static drop is 2.09% on VDD (14.6 mV) and 1.51% on VSS (10.6 mV), highest at the forward lane's transpose buffers (sign-off's IR check in the release run of commit ``fc6be42``).
 
 The derivative carries 80 groups of spare cells for metal-only changes, 960 cells and 103.8 um2 (1.03% of its standard-cell area at placement). Each group holds two NAND2x1, two NOR2x1, two INVx2, a BUFx2, an AOI22x1, an OAI22x1, an HB1xp67 delay cell, an SDFHx1 scan flop and a TIELOx1 that holds every input of the group low; all are RVT and every output is open. Their names begin with ``spare_gNN_`` (``spare_g07_nand2x1_0``, ``spare_g07_tie``), and the tie net of group NN is ``spare_gNN_tie_lo``. Every point of the standard-cell rows lies within 12.7 um of a group. The spare flops stand on no scan chain, and each takes the clock of its nearest register's unit gate, the root, or for the group nearest the AXI4-Lite registers ``axi_clk``. By ninth of the core (the floorplan check's table):
 

@@ -138,5 +138,6 @@ Routing
 ~~~~~~~
 
 The detailed router left no violation. The routed layout has setup +30.6 ps
-at SS and hold +9.7 ps at FF in the flow's extraction, with the latest flop's
+at SS and hold +9.7 ps at FF in ``func`` and +4.2 ps in ``shift`` in the
+flow's extraction, with the latest flop's
 clock at 320.5 ps (302.1 ps mean), and the ECO stage found nothing to mend.

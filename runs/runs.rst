@@ -9,8 +9,9 @@ the worse of the two modes, with the clock tree propagated. Their setup and
 hold are given twice. The flow's figures come from the router's own
 extraction of the final routed design, and sign-off's from its slack check on
 its own extraction of the same layout. Sign-off's figures are the ones that
-the design is signed off by. So far sign-off has read setup 4.8 to 6.9 ps
-better and hold 0.2 to 2.3 ps worse than the flow. TNS is the flow's. All runs
+the design is signed off by. So far sign-off has read setup 4.8 to 18.7 ps
+better and hold 0.1 to 2.3 ps worse than the flow. The widest setup gaps are
+those of release 1.1 and the compact derivative. TNS is the flow's. All runs
 use 5% OCV on cells and nets, 10% on the macros and the uncertainty of the
 specification. They rest on the macros' typical views, so their figures are
 estimates. Overflow is the density overflow at which global placement stopped
@@ -241,7 +242,19 @@ south edge.
      - 30.6
      - 49.3
      - 0
-     - 9.7
+     - 4.2
+     - 2.8
+     - 0 tracks
+     - 0
+     - 320.5
+     - 14,595
+   * - `Release 3.0`_
+     - release 1.1 RTL at 1.0 ns in the compact outline, 56,520 cells
+     - GDS, full sign-off of all four configurations under the release bars
+     - 30.6
+     - 49.3
+     - 0
+     - 4.2
      - 2.8
      - 0 tracks
      - 0
@@ -262,3 +275,4 @@ south edge.
 .. include:: 12_release_1_1.rst
 .. include:: 13_grade_1200.rst
 .. include:: 14_compact_floorplan.rst
+.. include:: 15_release_3_0.rst

@@ -1,6 +1,6 @@
 # Bullhead-RTE
 
-Bullhead-RTE is the residual tiling and transform engine of a VVC/AVS3 transcoder, one of two engines in each of its eight encoder cores. It takes a CU of up to 32x32 with a 64-bit descriptor, tiles it into transform regions (ISP, SBT or the AVS3 derived tree), runs the forward transform towards the quantizer and the inverse transform on the dequantized result, and returns the reconstructed residual and a rate-distortion cost for every region. Each of its two lanes has 16 MAC columns fed by a broadcast coefficient table that covers DCT-II, DST-VII and DCT-VIII at 4 to 32 points in both standards. The block is hardened flat in ASAP7 at 1.0 GHz, with 58,621 synthesized cells (66,871 placed) and eight SRAM macros. Release 1.1 is a functional change made on the routed database of release 1.0, and release 2.0 is a 1.2 GHz grade of release 1.1's function, laid out anew in the same outline and pins.
+Bullhead-RTE is the residual tiling and transform engine of a VVC/AVS3 transcoder, one of two engines in each of its eight encoder cores. It takes a CU of up to 32x32 with a 64-bit descriptor, tiles it into transform regions (ISP, SBT or the AVS3 derived tree), runs the forward transform towards the quantizer and the inverse transform on the dequantized result, and returns the reconstructed residual and a rate-distortion cost for every region. Each of its two lanes has 16 MAC columns fed by a broadcast coefficient table that covers DCT-II, DST-VII and DCT-VIII at 4 to 32 points in both standards. The block is hardened flat in ASAP7 at 1.0 GHz, with 58,621 synthesized cells (66,871 placed) and eight SRAM macros. Release 1.1 is a functional change made on the routed database of release 1.0, release 2.0 is a 1.2 GHz grade of release 1.1's function, laid out anew in the same outline and pins, and release 3.0 is release 1.1's function at 1.0 GHz in a compact 1.25:1 outline 12% smaller, the first layout with spare cells for metal-only changes.
 
 ![Routed layout](runs/routed.png)
 
@@ -8,7 +8,7 @@ The picture is of the 1.0 layout; release 1.1 adds 57 cells to it and moves none
 
 ## Targets
 
-This table gives releases 1.0 and 1.1 at 1.0 GHz, and release 2.0 has a table of its own below. Release 1.0 is the release run of commit `59d9105` ([runs/11_release.rst](runs/11_release.rst)). Release 1.1 is the release run of commit `301e88a`, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, which rebuilt and signed off both releases and gave SIGNOFF PASS for each under the release bars ([runs/12_release_1_1.rst](runs/12_release_1_1.rst)); where its figure equals 1.0's, one figure is given. The project's own checks, the floorplan check and the checks of the hand-off views ran on both layouts and passed. The release run of 2.0 signed both off again, with the same verdicts.
+This table gives releases 1.0 and 1.1 at 1.0 GHz, and releases 2.0 and 3.0 have tables of their own below. Release 1.0 is the release run of commit `59d9105` ([runs/11_release.rst](runs/11_release.rst)). Release 1.1 is the release run of commit `301e88a`, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, which rebuilt and signed off both releases and gave SIGNOFF PASS for each under the release bars ([runs/12_release_1_1.rst](runs/12_release_1_1.rst)); where its figure equals 1.0's, one figure is given. The project's own checks, the floorplan check and the checks of the hand-off views ran on both layouts and passed. The release runs of 2.0 and 3.0 signed both off again, with the same verdicts.
 
 | target | limit | measured | measured by |
 |---|---|---|---|
@@ -30,6 +30,55 @@ This table gives releases 1.0 and 1.1 at 1.0 GHz, and release 2.0 has a table of
 | mutants | 26 of 30 and 14 of 20 | 1.0: 29 of 30 and 19 of 20 by the top-level bench, 30 of 30 with the gate bench; 1.1: 29 of 30 and 19 of 20, the same survivor (the patch does not touch the lanes) | sign-off `mutants` |
 | scan | 16 chains, lengths within one | 16 chains of 772 flops (1.1: one chain of 773), shifted end to end | own check `scan-shift` |
 | hand-off views | equal to the views just built | LEF and three Liberty models equal; models within 0.6 ps of the flat block at every port group, for each release | sign-off `rebuilt`, `make check-views`, `make check-lef` (1.1: `make eco-check-views`, `make eco-check-lef`) |
+
+## Release 3.0, the compact derivative
+
+Release 3.0 is release 1.1's function at 1.0 GHz, laid out anew for an engine slot of 1.25:1 and at most 21,500 um2, 12% below the 1.0 block. Its RTL is release 1.1's (the frozen RTL with `eco/rtl.patch`), its testbench is release 1.1's, and its constraints are 1.0's in both modes, unchanged. It is not a drop-in for 1.0: the outline and the pin positions change, while the pin sides, the pin layers and the quantizer's pin order stay. `make compact-TARGET` builds it in `build/compact` with its own settings (`flow/compact/settings.tcl`, read after 1.0's) and four stage scripts of its own in `flow/compact`; every other stage runs 1.0's script, so `make` and `make grade-TARGET` still build the 1.0 and 2.0 databases bit for bit. The plan is `doc/compact.rst`, its review is in `doc/design_review.rst`, the pin map, grid and spare cells are in the integration notes, and the runs are in [runs/14_compact_floorplan.rst](runs/14_compact_floorplan.rst) and [runs/15_release_3_0.rst](runs/15_release_3_0.rst).
+
+![Routed layout of the compact derivative](runs/routed_compact.png)
+
+The picture is of the 3.0 layout as cell density in 2 um bins: the four banks along the south edge, each lane's two transpose buffers in a column at the lane's outer end, and the clock entering between banks 2 and 3.
+
+Release 3.0 is commit `fc6be42`. Its figures are from the release run of that commit, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, which rebuilt and signed off all four configurations and gave SIGNOFF PASS for each under the release bars, and then ran the floorplan check, the project's own checks, the view checks and the equivalence proofs on each layout ([runs/15_release_3_0.rst](runs/15_release_3_0.rst)).
+
+| target | limit | 3.0 | 1.0 | measured by |
+|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +49.3 ps | +88.1 ps | sign-off `slack` |
+| hold at FF (and SS, TT), 10 ps uncertainty | no negative slack | +2.8 ps at FF, +12.0 ps at TT, +21.1 ps at SS | +8.6, +16.8, +29.0 ps | sign-off `slack` |
+| `shift` mode at 100 MHz | no negative slack | +5.49 ns setup, +3.1 ps hold | +5.49 ns, +8.6 ps | sign-off `slack` |
+| port budgets (400, 450, 500 ps; AXI4-Lite 1.1 ns) | from the mean clock arrival | met, port skew 14.7 ps on `clk`, 6.9 ps on `axi_clk` | met, 22 ps | sign-off `sdc`, `clocks` |
+| insertion delay | at most 350 ps | 302.1 ps mean, 320.5 ps worst at flops; 256.3 to 274.3 ps at macros | 310.8, 331.4 ps | own check `insertion-delay` |
+| SLVT share | at most 28% of cells | 0% (LVT 10.4%) | 0% (LVT 10.9%) | own check `slvt-share` |
+| standard-cell idle power | at most 15% of full load | 5.1% (1.625 of 31.691 mW) | 4.2% | own check `idle-power` |
+| static IR drop, banks at 4 mW, buffers at 3 mW | at most 3% per rail | 2.09% on VDD, 1.51% on VSS | 2.0% | sign-off `ir` |
+| 8x8 throughput, scaled to 16 columns | at most 64 cycles | 64 | 64 | goal `lane_cycles_8x8_scaled` |
+| 4x4 inverse latency, isolated and on the workload | at most 20 cycles | 20 and 20 | 20 and 20 | goals |
+| outline | 1.24:1 to 1.26:1, at most 21,500 um2 | 163.836 x 131.22 um, 21,499 um2, 1.249:1 | 197.424 x 124.2 um, 24,520 um2, 1.59:1 | goal `die_area_um2`, floorplan check |
+| standard-cell area after routing, spare cells included | at most 1.0's 10,676 um2 | 10,550 um2 | 10,676 um2 | sign-off `cell_area_um2` |
+| utilization after detailed placement | at most 70% (own bound) | 67.6% | 59.5% | own check `utilization` |
+| DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | the same | sign-off `drc`, `lvs` |
+| size | at most 100,000 cells | 56,520 synthesized, 65,306 placed with 2,062 hold buffers and 960 spare cells | 58,621 and 66,871 with 2,375 hold buffers | sign-off `size`, `placement` |
+| coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% and 99.8%; 29 of 30 and 19 of 20 | the same | sign-off `coverage`, `mutants` |
+| scan | 16 chains, lengths within one | 16 chains of 772 and 773 flops, shifted end to end; the 80 spare flops on none | 16 chains of 772 | own check `scan-shift` |
+| spare cells | about 1% of the standard-cell area, spread evenly | 80 groups, 960 cells, 1.03%; every row point within 12.7 um of a group | none | floorplan check |
+| hand-off views | equal to the views just built | LEF and three models equal; models within 0.6 ps of the flat block | the same | sign-off `rebuilt`, `make compact-check-views`, `make compact-check-lef` |
+
+What differs from 1.0:
+
+- Outline: 163.836 x 131.22 um (1.249:1, 21,498.6 um2) against 197.424 x 124.2 um; the core keeps 1.0's margin of 1.08 um. The cells and macros fill 67.6% of the core after detailed placement, against 59.5%, and global placement runs at a target density of 0.72 against 0.62.
+- Pins: the sides, layers and the quantizer's pin order are 1.0's. On the north edge each quantizer group spreads over its half (4.1 to 79.8 um and 84.1 to 159.7 um) at 0.27 to 0.29 um a pin, against 0.20 um in 1.0. `clk` enters at 92.7 um on the south edge, between banks 2 and 3, and the rest of the south pins stand east of the bank row. The pin map is in the integration notes.
+- Floorplan: the four banks stand in a row one halo (2 um) above the south edge, so that M2 and M4 run under them, and each lane's two transpose buffers stand in one column at the lane's outer end with their pin edges towards the lane, so that no lane net crosses a buffer. The first global route had 7 tracks of overflow, and the routed layout went to detailed routing with none.
+- Grid: the M8 and M9 straps keep 1.0's width and pitch, placed from the new core's origin (13 VDD and 14 VSS straps on M9), so the chip grid rule holds with 65 feed points on VDD and 70 on VSS. The grid below M8 is 1.0's design, which holds the higher power density to 2.09%.
+- Spare cells: 80 groups of twelve cells (two NAND2x1, two NOR2x1, two INVx2, BUFx2, AOI22x1, OAI22x1, HB1xp67, SDFHx1 and the TIELOx1 that ties every input), named `spare_gNN_*`, off the scan chains, each spare flop on its nearest register's unit clock (the group nearest the AXI4-Lite registers on `axi_clk`).
+- Cell area: synthesis for area at high effort (8,717 um2 against 8,851 um2), a clock tree of BUFx4 to BUFx16f under a BUFx24 root (367 um2 against 387 um2) and 2,062 hold buffers against 2,375 bring the cells after routing, spares included, to 10,550 um2 against 10,676 um2.
+- Views: `views/3.0/` holds the derivative's abstract and three timing models, with 1.1's arcs; `make compact-handoff` builds its GDS, netlist, SPEF and the SDC of both modes.
+
+Known limitations of 3.0, beside those of 1.0 and 1.1 below:
+
+- Hold at FF meets its limit with 2.8 ps, the thinnest margin of the four layouts (1.0: 8.6 ps). The worst path starts at an input port (`desc_data[4]` into the descriptor register), so its margin at the chip depends on where the chip's clock reaches the driver; the timing models carry it.
+- No metal-only change has been made on this layout. The recipe in the plan and the splice of a used spare flop into a chain are untried beyond the scan check's planted fault of a used spare flop left off the chains.
+- Two spare flops are on `axi_clk`; a change that needs more registers in that domain must take flops on `clk` with a crossing.
+- The layout was built and signed off with the flows at 8 threads only; whether another thread count gives the same database was not tried.
 
 ## Release 2.0, the 1.2 GHz grade
 
@@ -102,7 +151,7 @@ Known limitations:
 
 ## Status
 
-Every target of the requirements and every locked goal is met by the release runs of 1.0, 1.1 and 2.0, and the project's own checks pass on the three layouts. RTL freeze stands at commit `0bfc62c`; releases 1.1 and 2.0 change it only through `eco/`. The release run of 2.0 rebuilt the 1.0 database bit for bit: its DEF, routed netlist and synthesized netlist equal those of the build of commit `d65b4d5`, made before the grade's work.
+Every target of the requirements and every locked goal is met by the release runs of 1.0, 1.1, 2.0 and 3.0, and the project's own checks pass on the four layouts. RTL freeze stands at commit `0bfc62c`; releases 1.1, 2.0 and 3.0 change it only through `eco/`. The release run of 2.0 rebuilt the 1.0 database bit for bit: its DEF, routed netlist and synthesized netlist equal those of the build of commit `d65b4d5`, made before the grade's work. The release run of 3.0 rebuilt the 1.0 and 2.0 databases bit for bit: their DEF, routed and synthesized netlists and GDS, and the grade's placed DEF, equal those built on the same machine from commit `b44620f`, made before the derivative's work.
 
 Closed:
 
@@ -117,9 +166,10 @@ Closed:
 - the project's own checks in the place-and-route tool where it serves, each planted again as a fault under sign-off;
 - release 1.0;
 - release 1.1: the functional ECO, its sign-off against the 1.0 layout, its views and its equivalence proofs;
-- release 2.0, the 1.2 GHz grade: its plan and review, constraints, settings and build, its sign-off under the release bars, the project's own checks on its layout, its views and the equivalence proof of its placed netlist.
+- release 2.0, the 1.2 GHz grade: its plan and review, constraints, settings and build, its sign-off under the release bars, the project's own checks on its layout, its views and the equivalence proof of its placed netlist;
+- release 3.0, the compact derivative: its plan and review, outline, pin plan, floorplan, spare cells, settings and build, its sign-off under the release bars, the project's own checks and the floorplan check on its layout (each planted as a fault), its views and the equivalence proof of its placed netlist.
 
-Open: the known limitations above, and the items open in release 1.1, which hold for 2.0 as well.
+Open: the known limitations above, and the items open in release 1.1, which hold for 2.0 and 3.0 as well.
 
 ## Reference model
 
@@ -127,7 +177,7 @@ The reference model is `model/rte_model_pkg.sv`, a SystemVerilog package. `tile`
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's check and the unit tests in the simulator, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow from synthesis through placement with scan stitched, placed timing, the floorplan check, the equivalence proof of the placed netlist and sign-off's early checks on the placed DEF. It also proves the scaling register's hold property (`make test-formal`). For the 1.2 GHz grade CI runs sign-off's function checks at 0.833 ns, the grade's flow through placement with the same checks, the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks. `make signoff` rebuilds every stage to GDS and the hand-off views of release 1.0, the change of release 1.1 and the 1.2 GHz grade, runs the whole sign-off of the three configurations side by side (`signoff/bullhead_rte.toml`, `signoff/bullhead_rte_eco.toml` and `signoff/bullhead_rte_1200.toml`), and then the floorplan check, the project's own checks and the checks of the views on each layout, and the equivalence proofs of the change and of the grade; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. On 15 cores the whole `make signoff` of the three configurations took 66 minutes: 6 for the flows and views, 45 for the three sign-off runs side by side at four jobs each, which used up to about 44 GB of memory, and 14 for the own checks, view checks and proofs. CI also runs the patched bench of release 1.1. `make own-checks` runs the project's own checks on the final layout, `make handoff` writes the hand-off views, and `make views` renews the committed ones.
+The test command is `make ci`. It runs the reference model's check and the unit tests in the simulator, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow from synthesis through placement with scan stitched, placed timing, the floorplan check, the equivalence proof of the placed netlist and sign-off's early checks on the placed DEF. It also proves the scaling register's hold property (`make test-formal`). For the 1.2 GHz grade CI runs sign-off's function checks at 0.833 ns, the grade's flow through placement with the same checks, the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks. For the compact derivative CI runs its flow through placement with the same strict checks (placed timing and the derivative's floorplan check), the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks on its placed DEF. `make signoff` rebuilds every stage to GDS and the hand-off views of release 1.0, the change of release 1.1, the 1.2 GHz grade and the compact derivative, runs the whole sign-off of the four configurations (`signoff/bullhead_rte.toml`, `signoff/bullhead_rte_eco.toml`, `signoff/bullhead_rte_1200.toml` and `signoff/bullhead_rte_compact.toml`), no more than three at once (`SIGNOFF_PARALLEL`), since three side by side used up to about 44 GB of the machine's 48, and then the floorplan check, the project's own checks and the checks of the views on each layout, and the equivalence proofs of the change, the grade and the derivative; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. It writes its times and the peak memory in use during the sign-off runs to `build/flow/signoff_times.txt`. In the release run of 3.0 on 15 cores the whole `make signoff` took 110 minutes: 9 for the flows and views, 83 for the four sign-off runs at four jobs each, at most three at once (the fourth starts when the first ends), which used at most 40.7 GB of memory, and 18 for the own checks, view checks and proofs. CI also runs the patched bench of release 1.1. `make own-checks` runs the project's own checks on the final layout, `make handoff` writes the hand-off views, and `make views` renews the committed ones.
 
 Needed on the machine:
 
@@ -141,16 +191,16 @@ Stage outputs go to `build/`, which is never committed.
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification (the plan), the interface, the transform matrices, the integration notes and the design review |
+| `doc/` | the specification (the plan), the interface, the transform matrices, the integration notes, the design review, and the plans of the 1.1 change, the 1.2 GHz grade and the compact derivative |
 | `rtl/` | the RTL, one module per file; `rtl/macros/` holds the behavioural models of the two SRAM macros |
 | `model/` | the reference model, a SystemVerilog package |
 | `tb/` | the top-level testbench, the gate bench and the property proof |
 | `tests/` | the model check, unit tests, planted faults and test inputs |
 | `constraints/` | SDC for the `func` and `shift` modes, and in `constraints/1200` those of the 1.2 GHz grade |
-| `flow/` | one Tcl script per stage, and the settings; `flow/1200` holds the grade's settings and its own stages |
+| `flow/` | one Tcl script per stage, and the settings; `flow/1200` holds the grade's settings and its own stages, and `flow/compact` those of the compact derivative |
 | `scripts/`, `checks/` | the floorplan check, the layout helpers and the project's own sign-off checks |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `runs/` | the run table, the run records and the layout pictures |
-| `views/` | the committed hand-off views: LEF abstract and timing models of 1.0, generated by `make views`, of 1.1 in `views/1.1`, generated by `make eco-views`, and of 2.0 in `views/2.0`, generated by `make grade-views` |
+| `views/` | the committed hand-off views: LEF abstract and timing models of 1.0, generated by `make views`, of 1.1 in `views/1.1`, generated by `make eco-views`, of 2.0 in `views/2.0`, generated by `make grade-views`, and of 3.0 in `views/3.0`, generated by `make compact-views` |
 | `eco/` | the patches of release 1.1 to the RTL and the testbench |
 | `tools/` | everything that names a tool: make include, synthesis script, hooks, versions |
