@@ -107,6 +107,16 @@ the recording run's figures were met again (record 23 of 23):
 Slack is in ps. The worst setup path runs from a bank's distortion read
 register to the distortion unit's magnitude register, and the worst hold at
 every corner from ``desc_data[4]`` to the descriptor intake's held register.
+Read by the place-and-route tool on the routed database with the fast
+corner alone (after the release run), that hold path has +11.6 ps. Of the
+8.9 ps between the two readings, 7.0 ps come from the register that
+``at_mean_arrival`` chose as the input delays' reference: sign-off, with its
+own extraction, took ``u_desc_in.slot_lambda[48]``, whose early arrival at FF
+is 152.0 ps, and the tool took ``u_residual_banks.forward_return_bank[0]`` at
+159.0 ps. The rest is 1.2 ps of later capture clock and 0.7 ps of shorter data
+delay in sign-off. The flow's hold repair at the input ports may therefore
+aim at a later launch than sign-off's; the flow's own reference registers
+during repair were not read, and nothing was changed for 3.0.
 Port skew is 14.7 ps on ``clk`` (at most 50 ps) and 6.9 ps on ``axi_clk``
 (at most 100 ps). The worst static drop is 2.09% (14.6 mV) on VDD at the first
 forward transpose buffer and 1.51% (10.6 mV) on VSS at the second, with 65 and
@@ -134,7 +144,10 @@ built on the same machine from commit ``b44620f`` (release 2.0, before the
 derivative's work). The release run of 2.0 had shown the 1.0 files equal to
 those of commit ``d65b4d5``.
 
-Not checked: the DRC deck ran on 48 of the derivative's 238 windows, and no
-other draw was run on it; the timing of the macros rests on their typical
-views; power leaves out glitches; the timing models cover the ``func`` mode
-only; no metal-only change was made with the spare cells.
+Sign-off's DRC deck runs on a sample of 48 of the derivative's 238 windows.
+After the release run three more draws on its build (``--only drc --seed N``
+with N = 2, 3 and 4) also found no violation. Not checked: windows that none
+of the four draws took (the union of the draws was not counted); the timing of
+the macros rests on their typical views; power leaves out glitches; the timing
+models cover the ``func`` mode only; no metal-only change was made with the
+spare cells.

@@ -75,10 +75,11 @@ What differs from 1.0:
 
 Known limitations of 3.0, beside those of 1.0 and 1.1 below:
 
-- Hold at FF meets its limit with 2.8 ps, the thinnest margin of the four layouts (1.0: 8.6 ps). The worst path starts at an input port (`desc_data[4]` into the descriptor register), so its margin at the chip depends on where the chip's clock reaches the driver; the timing models carry it.
+- Hold at FF meets its limit with 2.8 ps, the thinnest margin of the four layouts (1.0: 8.6 ps). The worst path starts at an input port (`desc_data[4]` into the descriptor register), so its margin at the chip depends on where the chip's clock reaches the driver; the timing models carry it. The place-and-route tool reads the same path at +11.6 ps, 7.0 ps of the gap being the later reference register that its port delays take (run record Release 3.0).
 - No metal-only change has been made on this layout. The recipe in the plan and the splice of a used spare flop into a chain are untried beyond the scan check's planted fault of a used spare flop left off the chains.
 - Two spare flops are on `axi_clk`; a change that needs more registers in that domain must take flops on `clk` with a crossing.
 - The layout was built and signed off with the flows at 8 threads only; whether another thread count gives the same database was not tried.
+- Sign-off's DRC deck runs on a sample of 48 of the die's 238 windows a run. Four draws passed on this layout (the release run and seeds 2 to 4); windows that none of them drew were not checked.
 
 ## Release 2.0, the 1.2 GHz grade
 
