@@ -369,9 +369,24 @@ proc reaches_port {net port} {
   return 0
 }
 
+# a metal-only change lists the spares that it uses, which are held as logic
+set used_spares {}
+if {[info exists ::env(CHECK_USED_SPARES)]} {
+  if {[catch {set file [open $::env(CHECK_USED_SPARES)]} message]} {
+    check "read the list of used spares" 0 $message
+    finish
+  }
+  set used_spares [split [string trim [read $file]] "\n"]
+  close $file
+  set unknown [lmap name $used_spares { expr {[$block findInst $name] eq "NULL" || ![string match ${spare_prefix}* $name] ? $name : [continue]} }]
+  check "used spares listed, each a spare cell" [expr {[llength $used_spares] > 0 && ![llength $unknown]}] \
+    "[llength $used_spares] listed[expr {[llength $unknown] ? ", not spare cells: [lrange $unknown 0 4]" : ""}]"
+}
+
 set flops 0
 foreach inst $cells {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match ${spare_prefix}* [$inst getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]]
+      && (![string match ${spare_prefix}* [$inst getName]] || [$inst getName] in $used_spares)} {
     incr flops
   }
 }
@@ -410,9 +425,9 @@ if {[llength $lengths]} {
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   check "chain lengths within one flop" [expr {$spread <= 1}] "[tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
 }
-set chained_spares [lsearch -all -inline [dict keys $on_chain] ${spare_prefix}*]
+set chained_spares [lmap name [lsearch -all -inline [dict keys $on_chain] ${spare_prefix}*] { expr {$name in $used_spares ? [continue] : $name} }]
 set chained [expr {[dict size $on_chain] - [llength $chained_spares]}]
-check "every scan flop but the spares on a chain" [expr {$chained == $flops && $flops > 0}] "$chained of $flops"
+check "every scan flop but the unused spares on a chain" [expr {$chained == $flops && $flops > 0}] "$chained of $flops"
 
 # spare cells, in groups named ${spare_prefix}gNN_
 set groups [dict create]
@@ -450,11 +465,26 @@ check "every spare group of $mix_text" [expr {[dict size $groups] > 0 && ![lleng
 # tie, clock and output connections of the spares. A spare flop takes the
 # clock of its neighbours up to the first gate below the root, so its clock is
 # clk or the output of a gate clocked from clk.
+# up the clock tree's buffers, where the layout has a tree
+proc clock_source {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CKBUF|HB)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
 set clock_net [[$block findBTerm clk] getNet]
 set first_clocks [list $clock_net]
-foreach iterm [$clock_net getITerms] {
-  set gate [$iterm getInst]
-  if {![string match ICG* [[$gate getMaster] getName]]} {
+foreach gate $cells {
+  if {![string match ICG* [[$gate getMaster] getName]] || [clock_source [[$gate findITerm CLK] getNet]] ne $clock_net} {
     continue
   }
   foreach output [$gate getITerms] {
@@ -468,6 +498,7 @@ set untied {}
 set unclocked {}
 set driving {}
 set spare_flops 0
+set unwired {}
 dict for {group members} $groups {
   set tie_net NULL
   foreach inst $members {
@@ -481,6 +512,7 @@ dict for {group members} $groups {
     }
     set sequential [[$inst getMaster] isSequential]
     incr spare_flops $sequential
+    set used [expr {[$inst getName] in $used_spares}]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
@@ -490,27 +522,40 @@ dict for {group members} $groups {
       set net [$iterm getNet]
       if {[$mterm getIoType] eq "INPUT"} {
         if {$sequential && [$mterm getName] eq "CLK"} {
+          if {$net ne "NULL"} {
+            set net [clock_source $net]
+          }
           if {$net eq "NULL" || $net ni $first_clocks} {
             lappend unclocked $pin
           } elseif {$net eq $clock_net} {
             incr root_clocked
           }
-        } elseif {$tie_net eq "NULL" || $net ne $tie_net} {
+        } elseif {$used && ($net eq "NULL" || $net eq $tie_net)} {
+          lappend unwired $pin
+        } elseif {!$used && ($tie_net eq "NULL" || $net ne $tie_net)} {
           lappend untied $pin
         }
       } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend driving $pin
+        if {!$used} {
+          lappend driving $pin
+        }
+      } elseif {$used} {
+        lappend unwired $pin
       }
     }
   }
 }
-check "every spare input on its group's tie net" [expr {[dict size $groups] > 0 && ![llength $untied]}] \
+check "every unused spare input on its group's tie net" [expr {[dict size $groups] > 0 && ![llength $untied]}] \
   "[llength $untied] pins off it [lrange $untied 0 4]"
+if {[llength $used_spares]} {
+  check "every used spare's inputs off the tie net and output loaded" [expr {![llength $unwired]}] \
+    "[llength $unwired] pins not wired [lrange $unwired 0 4]"
+}
 check "every spare flop clocked from clk or a gate on clk" [expr {$spare_flops > 0 && ![llength $unclocked]}] \
   "$root_clocked on clk, [expr {$spare_flops - $root_clocked - [llength $unclocked]}] on gates, [llength $unclocked] elsewhere [lrange $unclocked 0 4]"
-check "every spare output open" [expr {[dict size $groups] > 0 && ![llength $driving]}] \
+check "every unused spare output open" [expr {[dict size $groups] > 0 && ![llength $driving]}] \
   "[llength $driving] outputs with loads [lrange $driving 0 4]"
-check "no spare flop on a scan chain" [expr {![llength $chained_spares]}] [lrange $chained_spares 0 4]
+check "no unused spare flop on a scan chain" [expr {![llength $chained_spares]}] [lrange $chained_spares 0 4]
 
 set spare_area 0.0
 dict for {group members} $groups {
@@ -604,10 +649,16 @@ foreach centre $centres {
   set region [region_of $x $y]
   dict incr regions "$region groups"
   foreach inst [dict get $groups $group] {
+    if {[$inst getName] in $used_spares} {
+      continue
+    }
     set box [$inst getBBox]
     set kind [string tolower [lindex [split [[$inst getMaster] getName] _] 0]]
     dict incr regions "[region_of [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]] $kind"
   }
+}
+if {[llength $used_spares]} {
+  puts "      spare cells left, [llength $used_spares] used"
 }
 puts [format "      %-11s %7s%s" region groups [join [lmap kind $kinds { format " %8s" $kind }] ""]]
 foreach region {north-west north north-east west centre east south-west south south-east} {

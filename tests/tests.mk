@@ -43,9 +43,13 @@ test-eco-function: eco-rtl
 test-grade-function: grade-design
 	signoff run signoff/bullhead_rte_1200.toml -j $(THREADS) --only lock,design,bench --out build/signoff_grade_function
 
-ci-tests: test-model test-units test-formal test-function test-eco-function test-grade-function
+# the same for release 3.1, on the twice-patched copies of the RTL and the bench
+test-compact-eco-function: compact-eco-rtl
+	signoff run signoff/bullhead_rte_compact_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff_compact_eco_function
 
-.PHONY: test-model test-units test-formal test-function test-eco-function test-grade-function ci-tests
+ci-tests: test-model test-units test-formal test-function test-eco-function test-grade-function test-compact-eco-function
+
+.PHONY: test-model test-units test-formal test-function test-eco-function test-grade-function test-compact-eco-function ci-tests
 
 # the compact derivative's floorplan check against faults planted in copies of
 # its placed DEF, each caught by its own line
