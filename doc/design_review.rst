@@ -342,3 +342,61 @@ The plan of the compact derivative (Bullhead-RTE compact derivative) was reviewe
      - The outline is 163.836 x 131.22 um. The plan's pin, strap, feed point and area figures are corrected, and the area margin is 30 um2 with fewer spare groups as the fallback.
      - document change
      - closed
+
+Release 3.1 review
+------------------
+
+The plan of release 3.1 (Bullhead-RTE release 3.1 engineering change) was reviewed after the change's first run and before its sign-off, against the requirements, the specification and the plan with its RTL patch alone. The reviewer worked the halt and clear edges against the interface's table, the RTL patch and the gate-level mapping, a descriptor in the descriptor register at the error, each reset alone while halted and the first access after it, the requests that meet, scan shift with the used spare flop on its chain, the parked state, the hold and setup of each new path, the function of every new gate for all 64 read addresses and both resets, and the layer, net and cell counts. No functional fault was found. H1 to H7 are faults of the plan's evidence and wording, and the plan was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - H1
+     - The plan names no test of the halt edges, the meeting cases, each reset alone while halted or the first access after each reset. Both equivalence proofs hold the netlist to a synthesis of the patched RTL, so an RTL one edge late (``intake_enable`` registered once more, giving a last descriptor at E+2 and a first at W+3 after a halt clear) would pass them.
+     - medium
+     - The testbench patch of 3.1 has directed cases for every edge of the interface's table, every meeting case of 3.1, each reset alone while halted and an access in the first cycle after each reset, checked to the edge, and the plan lists them.
+     - bench runs of 3.1 on the RTL and on the changed netlist (sign-off ``bench``, ``gatesim``)
+     - see the run record of release 3.1
+   * - H2
+     - Two setup figures of the plan's timing table could not belong to the paths named: 97.9 ps on a scan path of a 10 ns mode and 104.9 ps from ``write_value[1]``, against 417.1 ps from the port ``s_axi_awvalid`` to the same register.
+     - medium
+     - They were hold slacks at SS read as setup from a report that lists the worst three paths of each group. The change stage now times every new path from and to the named pins in both modes at both corners and writes one table, which the plan quotes.
+     - ``reports/eco_metal_paths.txt`` of ``make compact-eco-change``
+     - closed
+   * - H3
+     - The timing table left out the new crossing from ``control_halt`` to ``desc_ready``, the paths from ``error`` and ``s_axi_aresetn``, the scan input of the new register and its read-back.
+     - low
+     - The table has a row for each.
+     - ``reports/eco_metal_paths.txt``
+     - closed: every new path meets setup by at least 139.2 ps at SS and hold by at least 29.3 ps at FF
+   * - H4
+     - The plan's table gave ``desc_ready`` low from E+1, where the interface, which counts the value sampled at an edge, gives E+2. A check written from the plan would fail on a correct design.
+     - low
+     - The plan gives ``desc_ready`` as the handshake samples it.
+     - document change
+     - closed
+   * - H5
+     - Chain 12 grows to 773 flops and, since every flop passes its bit on through QN, gains one inversion, so its ``scan_out`` is the complement of 3.0's one shift later. The plan did not say so.
+     - low
+     - The plan and the integration notes state it. The scan check takes lengths and polarities from the changed netlist.
+     - own check ``scan-shift`` on the 3.1 layout
+     - closed
+   * - H6
+     - The mapping takes every tapped register as storing its RTL value; a register stored inverted would flip a gate's function, and the plan stated the polarity only for ``control_halt``.
+     - low
+     - The plan states it for every tapped register. Sign-off's ``rtl`` check holds the changed netlist to the twice-patched RTL directly, and its ``equiv`` check to the synthesis.
+     - sign-off ``equiv``, ``rtl``; own equivalence proof
+     - closed: sign-off ``equiv`` and ``rtl`` pass on the changed layout
+   * - H7
+     - Wording and figures disagreed: the read data 1 gate's loads read as both inputs of the mux, the intake halted net's length (30 um) against its driver's farthest pin (15.8 um, which counts input drivers), "every other net is held" against the moved access via, and routing windows that overlapped a bank.
+     - low
+     - The loads are pins A2 and A3 of the mux, the routed length of every new net is given, the moved via is stated, and the windows lie outside the macros.
+     - document change
+     - closed

@@ -309,6 +309,139 @@ The derivative carries 80 groups of spare cells for metal-only changes, 960 cell
 
 A group counts in the region of its centre. A cell of a group can be legalized into the next region, which the check's table counts by cell. A change that takes a spare flop into a unit must splice it into the nearest chain of 772 flops (Bullhead-RTE compact derivative, Spare cells) and check hold at FF with the group's delay cell at hand.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with ``CONTROL.HALT_ON_ERROR`` and register map version 2 (``ID`` 0x52544502), made in the metal layers of the routed 3.0 database with 22 of its spare cells (Bullhead-RTE release 3.1 engineering change). Releases 1.0, 1.1, 2.0 and 3.0 keep register map version 1 (``ID`` 0x52544501), in which ``CONTROL`` bit 1 reads 0 and ignores writes. Firmware tells the two apart by the low byte of ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - version 1 (1.0 to 3.0)
+     - version 2 (3.1)
+   * - ``ID`` (0x00)
+     - 0x52544501
+     - 0x52544502
+   * - ``CONTROL`` (0x04), reset 0x00000001
+     - bit 0 ``ENABLE``
+     - bit 0 ``ENABLE``, bit 1 ``HALT_ON_ERROR`` (descriptors are not taken while it and any ``ERROR`` bit are 1)
+
+Every other register, every port, the pins and their order, the outline, the power grid and its feed points, the clocks and the constraints are those of 3.0. The abstract of 3.1 (``views/3.1/``) has 3.0's pins and supply shapes, and its timing models are 3.0's except where a port's path passes the new gates. The masks that change are M1 to M4 and the vias V1 to V3; the base layers and M5 to M9 with V4 to V8 are 3.0's. The chip must use 3.1's netlist, GDS, SPEF and models together, and may place 3.1 wherever it places 3.0.
+
+Spare cells left after the change, by ninth of the core (cells counted where they stand; the floorplan check's table on the 3.1 layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - groups
+     - NAND2x1
+     - NOR2x1
+     - INVx2
+     - BUFx2
+     - AOI22x1
+     - OAI22x1
+     - HB1xp67
+     - SDFHx1
+   * - north-west
+     - 10
+     - 20
+     - 20
+     - 20
+     - 10
+     - 10
+     - 10
+     - 10
+     - 10
+   * - north
+     - 11
+     - 22
+     - 22
+     - 22
+     - 11
+     - 11
+     - 11
+     - 11
+     - 11
+   * - north-east
+     - 10
+     - 20
+     - 20
+     - 20
+     - 10
+     - 10
+     - 10
+     - 10
+     - 10
+   * - west
+     - 9
+     - 18
+     - 18
+     - 18
+     - 9
+     - 9
+     - 9
+     - 9
+     - 9
+   * - centre
+     - 9
+     - 19
+     - 18
+     - 18
+     - 9
+     - 9
+     - 9
+     - 9
+     - 9
+   * - east
+     - 10
+     - 19
+     - 20
+     - 20
+     - 10
+     - 10
+     - 10
+     - 10
+     - 10
+   * - south-west
+     - 6
+     - 12
+     - 12
+     - 12
+     - 6
+     - 6
+     - 6
+     - 6
+     - 6
+   * - south
+     - 3
+     - 6
+     - 5
+     - 5
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+   * - south-east
+     - 12
+     - 18
+     - 20
+     - 18
+     - 12
+     - 10
+     - 11
+     - 12
+     - 11
+
+The new register joins scan chain 12 after ``u_axi_regs.read_word[3]``, so chain 12 has 773 flops and one more inversion than in 3.0: a test program takes chain lengths and polarities from the 3.1 netlist. The change used six NAND2x1, five NOR2x1, seven INVx2, two AOI22x1, one OAI22x1 and one SDFHx1, all in groups g02, g03, g04, g05 and g09 beside the AXI4-Lite registers and the descriptor intake. Of the two spare flops on ``axi_clk``, one is left (``spare_g04_sdfhx1_0``), and the south-east ninth, where the register file stands, keeps 18 to 20 of each two-input gate and inverter.
+
+Hold at the descriptor inputs
+-----------------------------
+
+The worst hold of the block at FF is at the descriptor inputs (``desc_data[4]`` into ``u_desc_in.held[4]``, +2.8 ps in sign-off for 3.0, and the same path in 3.1). At FF the data on ``desc_*`` must not change earlier than 152.4 ps after the rising edge of ``clk`` at the block's ``clk`` pin. That is the input delay of 0 counted from sign-off's early clock arrival at its reference register, ``u_desc_in.slot_lambda[48]`` (152.0 ps), taken to the pins. With the constraints' driving cells, sign-off has the edge at the ``clk`` pin at 3.6 ps and ``desc_data[4]`` changing at 156.0 ps, and measures 2.8 ps of slack, so the block itself holds data that changes no earlier than 149.6 ps after the edge at the pin. In ``shift`` sign-off counts from 152.3 ps with 3.1 ps of slack, which gives the same limit. The place-and-route tool's own timing of the routed block counts from a later reference register (159.0 ps) and shows 11.6 ps on this path, and that figure is no budget for the chip.
+
 Estimates
 ---------
 

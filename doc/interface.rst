@@ -398,7 +398,7 @@ Halt on error
 
 In release 3.1 the block can stop taking descriptors by itself at the first error. Intake is halted while ``CONTROL.HALT_ON_ERROR`` and any ``ERROR`` bit are both 1. Descriptors are then not taken, exactly as when ``CONTROL.ENABLE`` is 0: ``desc_ready`` is low, a descriptor already in the descriptor register is processed, and the residual, coefficient, dequantized, reconstructed and cost streams of the CUs already taken go on, so that those CUs finish. Intake resumes when the ``ERROR`` bits are cleared (write 1 to clear) or ``HALT_ON_ERROR`` is cleared. ``HALT_ON_ERROR`` is reset to 0 by ``s_axi_aresetn``, with ``ENABLE``.
 
-``ERROR`` changes at ``clk`` edges, and a write accepted at ``axi_clk`` edge W changes ``CONTROL`` at W, which is also a ``clk`` edge. ``desc_ready`` after a ``clk`` edge follows ``ENABLE``, ``HALT_ON_ERROR`` and ``ERROR`` as they stood after the edge before, so a change reaches the port at the second edge after it is made. In the table, a descriptor can be taken at an edge if nothing else (a full descriptor register, a core reset, ``ENABLE`` at 0) holds ``desc_ready`` low.
+``ERROR`` changes at ``clk`` edges, and a write accepted at ``axi_clk`` edge W changes ``CONTROL`` at W, which is also a ``clk`` edge. ``desc_ready`` after a ``clk`` edge follows ``ENABLE``, ``HALT_ON_ERROR`` and ``ERROR`` as they stood after the edge before, so a change reaches the port at the second edge after it is made. In the table, a descriptor can be taken at an edge if nothing else (a full descriptor register, a core reset, ``ENABLE`` at 0) holds ``desc_ready`` low. A descriptor taken at edge T holds ``desc_ready`` low at T+1, and with no residual beat waiting ahead of it the register is free again for T+2.
 
 .. list-table::
    :header-rows: 1
@@ -465,6 +465,8 @@ Requests that meet
      - the response is lost; the master restarts after the reset
    * - an ``ERROR`` bit is set at the ``clk`` edge where a write clears the ``ERROR`` bits (release 3.1, ``HALT_ON_ERROR`` 1)
      - the bit stays set and intake stays halted
+   * - an ``ERROR`` bit is set at the ``axi_clk`` edge W that accepts the write that clears it (release 3.1)
+     - the bit is cleared at W+1 with the others, and a descriptor can be taken from W+3
    * - ``HALT_ON_ERROR`` is set by a write accepted at the ``clk`` edge E at which an ``ERROR`` bit is set (release 3.1)
      - the order is free: intake is halted as if either came first, and the last descriptor can be taken at E+1
    * - ``HALT_ON_ERROR`` is cleared by a write accepted at the ``clk`` edge at which the first ``ERROR`` bit is set (release 3.1)
