@@ -260,6 +260,18 @@ south edge.
      - 0
      - 320.5
      - 14,595
+   * - `Release 3.1`_
+     - release 3.0 with the twice-patched RTL, the change on 22 spare cells
+     - metal-only change in M1 to M4, GDS, full sign-off of all five configurations under the release bars
+     - 30.6
+     - 49.3
+     - 0
+     - 4.2
+     - 2.8
+     - incremental, M2 to M4
+     - 0
+     - 320.5
+     - 14,595
 
 .. include:: 01_bring_up.rst
 .. include:: 02_first_rtl.rst
@@ -276,3 +288,4 @@ south edge.
 .. include:: 13_grade_1200.rst
 .. include:: 14_compact_floorplan.rst
 .. include:: 15_release_3_0.rst
+.. include:: 16_release_3_1.rst

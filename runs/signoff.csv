@@ -83,3 +83,24 @@ bullhead_rte_compact,setup_slack_ns,0.049262
 bullhead_rte_compact,synth_cells,56520
 bullhead_rte_compact,timed_endpoints,53688
 bullhead_rte_compact,wire_length_um,397381
+bullhead_rte_compact-eco,bench_busy_end_ns,6332.5
+bullhead_rte_compact-eco,bench_busy_start_ns,1350.5
+bullhead_rte_compact-eco,bench_inverse_4x4_latency,20
+bullhead_rte_compact-eco,bench_lane_cycles_8x8,64
+bullhead_rte_compact-eco,bench_mac_columns,16
+bullhead_rte_compact-eco,bench_parked_end_ns,14766
+bullhead_rte_compact-eco,bench_parked_start_ns,9766
+bullhead_rte_compact-eco,bench_workload_4x4_latency,20
+bullhead_rte_compact-eco,cell_area_um2,10550.3
+bullhead_rte_compact-eco,core_area_um2,20865.9
+bullhead_rte_compact-eco,die_area_um2,21498.6
+bullhead_rte_compact-eco,excepted_endpoints,0
+bullhead_rte_compact-eco,exceptions,2
+bullhead_rte_compact-eco,hold_slack_ns,0.002759
+bullhead_rte_compact-eco,lane_cycles_8x8_scaled,64
+bullhead_rte_compact-eco,period_ns,1
+bullhead_rte_compact-eco,power_mw,69.3216
+bullhead_rte_compact-eco,setup_slack_ns,0.049286
+bullhead_rte_compact-eco,synth_cells,56475
+bullhead_rte_compact-eco,timed_endpoints,53692
+bullhead_rte_compact-eco,wire_length_um,397721

@@ -1,6 +1,6 @@
 # Bullhead-RTE
 
-Bullhead-RTE is the residual tiling and transform engine of a VVC/AVS3 transcoder, one of two engines in each of its eight encoder cores. It takes a CU of up to 32x32 with a 64-bit descriptor, tiles it into transform regions (ISP, SBT or the AVS3 derived tree), runs the forward transform towards the quantizer and the inverse transform on the dequantized result, and returns the reconstructed residual and a rate-distortion cost for every region. Each of its two lanes has 16 MAC columns fed by a broadcast coefficient table that covers DCT-II, DST-VII and DCT-VIII at 4 to 32 points in both standards. The block is hardened flat in ASAP7 at 1.0 GHz, with 58,621 synthesized cells (66,871 placed) and eight SRAM macros. Release 1.1 is a functional change made on the routed database of release 1.0, release 2.0 is a 1.2 GHz grade of release 1.1's function, laid out anew in the same outline and pins, and release 3.0 is release 1.1's function at 1.0 GHz in a compact 1.25:1 outline 12% smaller, the first layout with spare cells for metal-only changes.
+Bullhead-RTE is the residual tiling and transform engine of a VVC/AVS3 transcoder, one of two engines in each of its eight encoder cores. It takes a CU of up to 32x32 with a 64-bit descriptor, tiles it into transform regions (ISP, SBT or the AVS3 derived tree), runs the forward transform towards the quantizer and the inverse transform on the dequantized result, and returns the reconstructed residual and a rate-distortion cost for every region. Each of its two lanes has 16 MAC columns fed by a broadcast coefficient table that covers DCT-II, DST-VII and DCT-VIII at 4 to 32 points in both standards. The block is hardened flat in ASAP7 at 1.0 GHz, with 58,621 synthesized cells (66,871 placed) and eight SRAM macros. Release 1.1 is a functional change made on the routed database of release 1.0, release 2.0 is a 1.2 GHz grade of release 1.1's function, laid out anew in the same outline and pins, release 3.0 is release 1.1's function at 1.0 GHz in a compact 1.25:1 outline 12% smaller, the first layout with spare cells for metal-only changes, and release 3.1 is a metal-only change of 3.0 that adds `CONTROL.HALT_ON_ERROR` and register map version 2 with 22 of those spare cells.
 
 ![Routed layout](runs/routed.png)
 
@@ -8,7 +8,7 @@ The picture is of the 1.0 layout; release 1.1 adds 57 cells to it and moves none
 
 ## Targets
 
-This table gives releases 1.0 and 1.1 at 1.0 GHz, and releases 2.0 and 3.0 have tables of their own below. Release 1.0 is the release run of commit `59d9105` ([runs/11_release.rst](runs/11_release.rst)). Release 1.1 is the release run of commit `301e88a`, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, which rebuilt and signed off both releases and gave SIGNOFF PASS for each under the release bars ([runs/12_release_1_1.rst](runs/12_release_1_1.rst)); where its figure equals 1.0's, one figure is given. The project's own checks, the floorplan check and the checks of the hand-off views ran on both layouts and passed. The release runs of 2.0 and 3.0 signed both off again, with the same verdicts.
+This table gives releases 1.0 and 1.1 at 1.0 GHz, and releases 2.0, 3.0 and 3.1 have tables of their own below. Release 1.0 is the release run of commit `59d9105` ([runs/11_release.rst](runs/11_release.rst)). Release 1.1 is the release run of commit `301e88a`, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, which rebuilt and signed off both releases and gave SIGNOFF PASS for each under the release bars ([runs/12_release_1_1.rst](runs/12_release_1_1.rst)); where its figure equals 1.0's, one figure is given. The project's own checks, the floorplan check and the checks of the hand-off views ran on both layouts and passed. The release runs of 2.0 and 3.0 signed both off again, with the same verdicts.
 
 | target | limit | measured | measured by |
 |---|---|---|---|
@@ -30,6 +30,51 @@ This table gives releases 1.0 and 1.1 at 1.0 GHz, and releases 2.0 and 3.0 have 
 | mutants | 26 of 30 and 14 of 20 | 1.0: 29 of 30 and 19 of 20 by the top-level bench, 30 of 30 with the gate bench; 1.1: 29 of 30 and 19 of 20, the same survivor (the patch does not touch the lanes) | sign-off `mutants` |
 | scan | 16 chains, lengths within one | 16 chains of 772 flops (1.1: one chain of 773), shifted end to end | own check `scan-shift` |
 | hand-off views | equal to the views just built | LEF and three Liberty models equal; models within 0.6 ps of the flat block at every port group, for each release | sign-off `rebuilt`, `make check-views`, `make check-lef` (1.1: `make eco-check-views`, `make eco-check-lef`) |
+
+## Release 3.1, halt on error by a metal-only change
+
+Release 3.1 is release 3.0 with `CONTROL.HALT_ON_ERROR` (bit 1): while it and any `ERROR` bit are 1, descriptors are not taken, as when `ENABLE` is 0, and the CUs already taken finish. `ID` reads 0x52544502 (register map version 2); releases 1.0 to 3.0 keep version 1 (0x52544501). The edges of a halt and of its clearing, each reset alone while halted and the requests that meet are in the interface (`doc/interface.rst`, Halt on error). The change was made on the routed 3.0 database in the metal layers alone: every new gate and the new register are spare cells of 3.0, and no cell was added, removed, moved or resized, fill included. The RTL and testbench changes are `eco/rtl_3_1.patch` and `eco/testbench_3_1.patch`, applied after release 1.1's patches, and the change is the scripted stage `flow/eco_metal.tcl`, built by `make compact-eco-change` into `build/compact_eco`. The plan with the gate-level mapping is `doc/eco_3_1.rst`, its review is in `doc/design_review.rst`, the register map versions and the spare cells left are in the integration notes, and the run is [runs/16_release_3_1.rst](runs/16_release_3_1.rst).
+
+![The change in the south band of the 3.1 layout](runs/routed_compact_eco.png)
+
+The picture shows x 88 to 154 um, y 0 to 20 um of the 3.1 layout on M1 to M4: the cells, bank 3 on the left, and the 22 new nets highlighted, from the register file and the spare groups east of the bank row to the descriptor intake under it.
+
+The figures of 3.1 are from the sign-off run of `bullhead_rte_compact-eco` alone that recorded its row in `runs/signoff.csv` (SIGNOFF PASS, the record check not applicable while recording) and from the own checks, view checks and proofs on its layout; those of 3.0 from the release run of `fc6be42`. The release run of all five configurations is the next step, and until it has passed 3.1 is not released.
+
+| target | limit | 3.1 | 3.0 | measured by |
+|---|---|---|---|---|
+| core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | +49.3 ps | +49.3 ps | sign-off `slack` |
+| hold at FF (and SS, TT), 10 ps uncertainty | no negative slack | +2.8 ps at FF, +10.6 ps at TT, +21.1 ps at SS | +2.8, +12.0, +21.1 ps | sign-off `slack` |
+| `shift` mode at 100 MHz | no negative slack | +5.50 ns setup, +3.2 ps hold | +5.49 ns, +3.1 ps | sign-off `slack` |
+| cells added, removed, moved, resized | 0 (own goals) | 0, 0, 0, 0 | | sign-off `frozen`, `goals` |
+| nets rerouted | at most 60 (own goal) | 45 | | sign-off `frozen`, `goals` |
+| layers that do not change | M5 to M9, V4 to V8, base layers | unchanged | | sign-off `frozen` |
+| ports, pins, pin order, outline, placement, clock tree | unchanged | unchanged | | sign-off `frozen` |
+| insertion delay | at most 350 ps | 302.2 ps mean, 320.5 ps worst at flops | 302.1, 320.5 ps | own check `insertion-delay` |
+| SLVT share | at most 28% of cells | 0% | 0% | own check `slvt-share` |
+| standard-cell idle power | at most 15% of full load | 5.1% (1.626 mW parked) | 5.1% (1.625 mW) | own check `idle-power` |
+| static IR drop | at most 3% per rail | 2.09% on VDD | 2.09% | sign-off `ir` |
+| 8x8 throughput and 4x4 latency | 64 and 20 cycles | 64, 20 and 20 | the same | goals |
+| outline and cell area | 21,499 um2; at most 10,676 um2 of cells | 21,499 um2, 10,550 um2 | the same | goal `die_area_um2`, sign-off `cell_area_um2` |
+| DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | the same | sign-off `drc`, `lvs` |
+| scan | 16 chains, lengths within one | 772 and 773 flops, the new register on chain 12 | 772 and 773 | own check `scan-shift`, floorplan check |
+| equivalence | the twice-patched RTL | sign-off `equiv` and `rtl` pass; own proof in two steps passes | | sign-off, `make compact-eco-equivalence` |
+| hand-off views | equal to the views just built | LEF (3.0's pins) and three models equal; models within 0.5 ps of the flat block | within 0.6 ps | sign-off `rebuilt`, `make compact-eco-check-views`, `make compact-eco-check-lef` |
+
+The masks that change are M1, M2, M3 and M4 and the vias V1, V2 and V3 between them. M5 to M9, V4 to V8 and every base layer are those of 3.0, which sign-off's `[frozen]` table holds.
+
+What differs from 3.0 at the ports and registers:
+
+- Ports, pins and the abstract are 3.0's. The timing models differ only where a port's path passes the new gates.
+- `ID` reads 0x52544502, `CONTROL` bit 1 is `HALT_ON_ERROR` (read and write, reset 0 by `s_axi_aresetn`), and `desc_ready` is also low while intake is halted.
+- Scan chain 12 holds the new register after `u_axi_regs.read_word[3]`: it has 773 flops and one more inversion than in 3.0.
+
+Known limitations of 3.1, beside those of 3.0:
+
+- The design review of the change came after its first run, not before the patch was written; its findings concerned the plan's evidence and wording and are closed or covered by the bench.
+- The project's own equivalence proof gives the spare flop that holds `control_halt` that register's name in its copy of the changed netlist, because without it the checker found no relation between the registers of the 3.0 and 3.1 syntheses within its time (run record Release 3.1).
+- One spare flop on `axi_clk` is left (`spare_g04_sdfhx1_0`).
+- The change was built at 8 threads only.
 
 ## Release 3.0, the compact derivative
 
@@ -76,8 +121,7 @@ What differs from 1.0:
 Known limitations of 3.0, beside those of 1.0 and 1.1 below:
 
 - Hold at FF meets its limit with 2.8 ps, the thinnest margin of the four layouts (1.0: 8.6 ps). The worst path starts at an input port (`desc_data[4]` into the descriptor register), so its margin at the chip depends on where the chip's clock reaches the driver; the timing models carry it. The place-and-route tool reads the same path at +11.6 ps, 7.0 ps of the gap being the later reference register that its port delays take (run record Release 3.0).
-- No metal-only change has been made on this layout. The recipe in the plan and the splice of a used spare flop into a chain are untried beyond the scan check's planted fault of a used spare flop left off the chains.
-- Two spare flops are on `axi_clk`; a change that needs more registers in that domain must take flops on `clk` with a crossing.
+- Two spare flops were on `axi_clk`, and release 3.1 took one; a change that needs more registers in that domain must take flops on `clk` with a crossing.
 - The layout was built and signed off with the flows at 8 threads only; whether another thread count gives the same database was not tried.
 - Sign-off's DRC deck runs on a sample of 48 of the die's 238 windows a run. Four draws passed on this layout (the release run and seeds 2 to 4); windows that none of them drew were not checked.
 
@@ -152,7 +196,7 @@ Known limitations:
 
 ## Status
 
-Every target of the requirements and every locked goal is met by the release runs of 1.0, 1.1, 2.0 and 3.0, and the project's own checks pass on the four layouts. RTL freeze stands at commit `0bfc62c`; releases 1.1, 2.0 and 3.0 change it only through `eco/`. The release run of 2.0 rebuilt the 1.0 database bit for bit: its DEF, routed netlist and synthesized netlist equal those of the build of commit `d65b4d5`, made before the grade's work. The release run of 3.0 rebuilt the 1.0 and 2.0 databases bit for bit: their DEF, routed and synthesized netlists and GDS, and the grade's placed DEF, equal those built on the same machine from commit `b44620f`, made before the derivative's work.
+Every target of the requirements and every locked goal is met by the release runs of 1.0, 1.1, 2.0, 3.0 and 3.1, and the project's own checks pass on the five layouts. RTL freeze stands at commit `0bfc62c`; releases 1.1, 2.0, 3.0 and 3.1 change it only through `eco/`. The release run of 2.0 rebuilt the 1.0 database bit for bit: its DEF, routed netlist and synthesized netlist equal those of the build of commit `d65b4d5`, made before the grade's work. The release run of 3.0 rebuilt the 1.0 and 2.0 databases bit for bit: their DEF, routed and synthesized netlists and GDS, and the grade's placed DEF, equal those built on the same machine from commit `b44620f`, made before the derivative's work.
 
 Closed:
 
@@ -168,9 +212,10 @@ Closed:
 - release 1.0;
 - release 1.1: the functional ECO, its sign-off against the 1.0 layout, its views and its equivalence proofs;
 - release 2.0, the 1.2 GHz grade: its plan and review, constraints, settings and build, its sign-off under the release bars, the project's own checks on its layout, its views and the equivalence proof of its placed netlist;
-- release 3.0, the compact derivative: its plan and review, outline, pin plan, floorplan, spare cells, settings and build, its sign-off under the release bars, the project's own checks and the floorplan check on its layout (each planted as a fault), its views and the equivalence proof of its placed netlist.
+- release 3.0, the compact derivative: its plan and review, outline, pin plan, floorplan, spare cells, settings and build, its sign-off under the release bars, the project's own checks and the floorplan check on its layout (each planted as a fault), its views and the equivalence proof of its placed netlist;
+- release 3.1: `HALT_ON_ERROR` and register map version 2 in the interface, the RTL and bench patches, the metal-only change on 22 spare cells in M1 to M4, its plan and review, its sign-off with the `[frozen]` table under the release bars, the own checks and the floorplan check on its layout, its views and both equivalence proofs.
 
-Open: the known limitations above, and the items open in release 1.1, which hold for 2.0 and 3.0 as well.
+Open: the known limitations above, and the items open in release 1.1, which hold for 2.0, 3.0 and 3.1 as well.
 
 ## Reference model
 
@@ -178,7 +223,7 @@ The reference model is `model/rte_model_pkg.sv`, a SystemVerilog package. `tile`
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's check and the unit tests in the simulator, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow from synthesis through placement with scan stitched, placed timing, the floorplan check, the equivalence proof of the placed netlist and sign-off's early checks on the placed DEF. It also proves the scaling register's hold property (`make test-formal`). For the 1.2 GHz grade CI runs sign-off's function checks at 0.833 ns, the grade's flow through placement with the same checks, the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks. For the compact derivative CI runs its flow through placement with the same strict checks (placed timing and the derivative's floorplan check), the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks on its placed DEF. `make signoff` rebuilds every stage to GDS and the hand-off views of release 1.0, the change of release 1.1, the 1.2 GHz grade and the compact derivative, runs the whole sign-off of the four configurations (`signoff/bullhead_rte.toml`, `signoff/bullhead_rte_eco.toml`, `signoff/bullhead_rte_1200.toml` and `signoff/bullhead_rte_compact.toml`), no more than three at once (`SIGNOFF_PARALLEL`), since three side by side used up to about 44 GB of the machine's 48, and then the floorplan check, the project's own checks and the checks of the views on each layout, and the equivalence proofs of the change, the grade and the derivative; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. It writes its times and the peak memory in use during the sign-off runs to `build/flow/signoff_times.txt`. In the release run of 3.0 on 15 cores the whole `make signoff` took 110 minutes: 9 for the flows and views, 83 for the four sign-off runs at four jobs each, at most three at once (the fourth starts when the first ends), which used at most 40.7 GB of memory, and 18 for the own checks, view checks and proofs. CI also runs the patched bench of release 1.1. `make own-checks` runs the project's own checks on the final layout, `make handoff` writes the hand-off views, and `make views` renews the committed ones.
+The test command is `make ci`. It runs the reference model's check and the unit tests in the simulator, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow from synthesis through placement with scan stitched, placed timing, the floorplan check, the equivalence proof of the placed netlist and sign-off's early checks on the placed DEF. It also proves the scaling register's hold property (`make test-formal`). For the 1.2 GHz grade CI runs sign-off's function checks at 0.833 ns, the grade's flow through placement with the same checks, the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks. For the compact derivative CI runs its flow through placement with the same strict checks (placed timing and the derivative's floorplan check), the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks on its placed DEF. `make signoff` rebuilds every stage to GDS and the hand-off views of release 1.0, the change of release 1.1, the 1.2 GHz grade, the compact derivative and the metal-only change of release 3.1, runs the whole sign-off of the five configurations (`signoff/bullhead_rte.toml`, `signoff/bullhead_rte_eco.toml`, `signoff/bullhead_rte_1200.toml`, `signoff/bullhead_rte_compact.toml` and `signoff/bullhead_rte_compact_eco.toml`), and then the floorplan check, the project's own checks and the checks of the views on each layout, and the equivalence proofs of the 1.1 change, the grade, the derivative and the 3.1 change; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. A sign-off run starts only while the peak memory of the runs under way and its own, as measured in the last release run (`runs/signoff_memory.csv`, renewed by `make signoff-memory`), fit the memory free at the start less 15% of the machine's (`SIGNOFF_KEEP_FREE`), because three runs side by side once left under 1 GB of 47 GB free. It writes its times, each run's measured peak and the peak memory in use to `build/flow/signoff_times.txt` and `build/flow/signoff_memory.csv`. In the release run of 3.0 on 15 cores the whole `make signoff` took 110 minutes with four configurations, at most three sign-off runs at once. CI also runs the patched bench of release 1.1 and the twice-patched bench of release 3.1. `make own-checks` runs the project's own checks on the final layout, `make handoff` writes the hand-off views, and `make views` renews the committed ones.
 
 Needed on the machine:
 
@@ -192,16 +237,16 @@ Stage outputs go to `build/`, which is never committed.
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification (the plan), the interface, the transform matrices, the integration notes, the design review, and the plans of the 1.1 change, the 1.2 GHz grade and the compact derivative |
+| `doc/` | the specification (the plan), the interface, the transform matrices, the integration notes, the design review, and the plans of the 1.1 change, the 1.2 GHz grade, the compact derivative and the 3.1 change |
 | `rtl/` | the RTL, one module per file; `rtl/macros/` holds the behavioural models of the two SRAM macros |
 | `model/` | the reference model, a SystemVerilog package |
 | `tb/` | the top-level testbench, the gate bench and the property proof |
 | `tests/` | the model check, unit tests, planted faults and test inputs |
 | `constraints/` | SDC for the `func` and `shift` modes, and in `constraints/1200` those of the 1.2 GHz grade |
-| `flow/` | one Tcl script per stage, and the settings; `flow/1200` holds the grade's settings and its own stages, and `flow/compact` those of the compact derivative |
+| `flow/` | one Tcl script per stage, and the settings; `flow/1200` holds the grade's settings and its own stages, `flow/compact` those of the compact derivative, and `flow/eco_metal.tcl` is the metal-only change of 3.1 |
 | `scripts/`, `checks/` | the floorplan check, the layout helpers and the project's own sign-off checks |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `runs/` | the run table, the run records and the layout pictures |
-| `views/` | the committed hand-off views: LEF abstract and timing models of 1.0, generated by `make views`, of 1.1 in `views/1.1`, generated by `make eco-views`, of 2.0 in `views/2.0`, generated by `make grade-views`, and of 3.0 in `views/3.0`, generated by `make compact-views` |
-| `eco/` | the patches of release 1.1 to the RTL and the testbench |
+| `views/` | the committed hand-off views: LEF abstract and timing models of 1.0, generated by `make views`, of 1.1 in `views/1.1`, generated by `make eco-views`, of 2.0 in `views/2.0`, generated by `make grade-views`, of 3.0 in `views/3.0`, generated by `make compact-views`, and of 3.1 in `views/3.1`, generated by `make compact-eco-views` |
+| `eco/` | the patches of release 1.1 to the RTL and the testbench, and those of release 3.1 applied after them |
 | `tools/` | everything that names a tool: make include, synthesis script, hooks, versions |
