@@ -630,13 +630,20 @@ metal-floorplan-faults: metal-check-floorplan
 	  CHECK_DEF=$(METAL_FINAL).def CHECK_USED_SPARES=$(FAULTS)/not_a_spare.txt $(call pnr,$(FLOORPLAN_CHECK)))
 	@echo "floorplan faults of the change: 2 planted, 2 caught"
 
+# the floorplan check on a given DEF and list of used spares, with no stage
+# ahead of it, as a planted fault calls it
+metal-floorplan-check:
+	@mkdir -p $(METAL_BUILD)/logs
+	CHECK_DEF=$(CHECK_DEF) CHECK_USED_SPARES=$(CHECK_USED_SPARES) $(call pnr,$(FLOORPLAN_CHECK)) > $(METAL_BUILD)/logs/floorplan_check.log 2>&1 \
+	  || { grep '^FAIL' $(METAL_BUILD)/logs/floorplan_check.log; exit 1; }
+
 # a picture of the change, the south band of the changed layout
 metal-picture: metal-gds
 	PICTURE=runs/routed_compact_eco.png PICTURE_DEF=$(METAL_FINAL).def PICTURE_SPARES=$(METAL_BUILD)/reports/used_spares.txt \
 	  $(call view,scripts/eco_picture.tcl) > $(METAL_BUILD)/logs/metal_picture.log 2>&1 || { tail -n 20 $(METAL_BUILD)/logs/metal_picture.log; exit 1; }
 
 .PHONY: metal-rtl metal-synth metal-change metal-gds metal-handoff metal-views metal-check-views metal-check-lef \
-  metal-check-floorplan metal-own-checks metal-equivalence metal-floorplan-faults metal-picture
+  metal-check-floorplan metal-own-checks metal-equivalence metal-floorplan-faults metal-floorplan-check metal-picture
 endif
 
 ci: ci-tests ci-flow grade-ci-flow compact-ci-flow

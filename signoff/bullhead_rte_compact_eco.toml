@@ -158,13 +158,13 @@ needs = ["$compact_eco/final/bullhead_rte.v", "$compact_eco/final/bullhead_rte.s
 
 [[fault]]
 name = "rotated_buffer"
-build = "sed -i -f tests/faults/checks/rotated_buffer.sed $compact_eco/final/bullhead_rte.def && rm -f $compact_eco/stamps/metal_check_floorplan.*"
-# the make recipe shows only the last 40 lines of a failed check, and this
-# check's orientation lines stand further up, so its FAIL lines are printed
-command = "make compact-eco-check-floorplan THREADS=2 || { grep '^FAIL' $compact_eco/logs/metal_check_floorplan.log; exit 1; }"
+build = "sed -i -f tests/faults/checks/rotated_buffer.sed $compact_eco/final/bullhead_rte.def"
+# the check runs on the DEF and the change's list directly, and prints its
+# FAIL lines, which stand above the last lines of its log
+command = "make compact-eco-floorplan-check COMPACT_ECO_BUILD=$compact_eco CHECK_DEF=$compact_eco/final/bullhead_rte.def CHECK_USED_SPARES=$compact_eco/reports/used_spares.txt THREADS=2"
 says = "oriented MY R270"
 release = true
-needs = ["$compact_eco/final/bullhead_rte.def"]
+needs = ["$compact_eco/final/bullhead_rte.def", "$compact_eco/reports/used_spares.txt"]
 
 [power]
 workload = "test=workload"
