@@ -65,10 +65,13 @@ it.
 Sign-off
 ~~~~~~~~
 
-A sign-off run of ``bullhead_rte_compact-eco`` on the changed layout, before
-the bench patch was complete, passed every physical check and failed only
+The first sign-off run of ``bullhead_rte_compact-eco`` on the changed layout,
+before the bench patch was complete, passed every physical check and failed only
 ``coverage`` (the bench of 3.0 read ``CONTROL`` bit 1 as 0) and ``record``
-(no row yet). Its ``[frozen]`` figures:
+(no row yet). A second run with ``--record``, after the bench's expected
+``CONTROL`` values were known to differ only in the registers run, gave
+SIGNOFF PASS (30 passed, the record not applicable while recording) and wrote
+the row of ``runs/signoff.csv``. The ``[frozen]`` figures of both:
 
 ::
 
@@ -162,6 +165,63 @@ the derivative's floorplan check with the used spares from the change's list
 not wired``) and one that names a cell that is no spare (``FAIL  used spares
 listed, each a spare cell``). The views check passed 105 of 105 and the
 abstract check 27 of 27, with the pins and supply shapes of 3.0's abstract.
+
+Release run
+~~~~~~~~~~~
+
+Release 3.1 is commit ``d85f29b``. ``make signoff SIGNOFF_FLAGS=--release``
+on a clean checkout of it, beside the lock, with an empty build folder (8
+threads for the flows, 4 jobs for each sign-off run), rebuilt the five
+layouts and their views, ran the five sign-off configurations, and then every
+own check, floorplan check, view check and equivalence proof, and ended with
+exit 0:
+
+::
+
+    SIGNOFF PASS bullhead_rte: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS bullhead_rte-eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS bullhead_rte_1200: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS bullhead_rte_compact: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS bullhead_rte_compact-eco: 32 passed; not applicable: antenna, levels
+
+For ``bullhead_rte_compact-eco`` the seven planted faults were caught (7 of 7)
+and the 23 recorded figures matched (23 of 23). Coverage is 100% of lines and
+99.8% of branches (the one branch of ``rte_coef_table`` that every release
+misses), and 29 of 30 drawn mutants and 19 of 20 in control logic were caught;
+the survivors are the inverse lane's gate-enable and scaling-load mutants of
+every release. The DEF, routed netlist and GDS of 1.0, 1.1, 2.0 and 3.0 are
+byte-equal to those of the release build of ``fc6be42``, and those of 3.1 to
+the build on which the change was made.
+
+The sign-off runs started as the measured peaks allowed, two at a time with
+the initial table (17,649 MB each against 40,266 MB free less 15% of
+48,330 MB): 1.0 and 1.1 first, then 2.0 and 3.0, then 3.1. Measured in this
+run (proportional set size of each run's processes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - peak
+   * - 1.0
+     - 18,632 MB
+   * - 1.1
+     - 18,771 MB
+   * - 2.0
+     - 19,442 MB
+   * - 3.0
+     - 16,294 MB
+   * - 3.1
+     - 17,851 MB
+
+The memory in use peaked at 33,687 MB, and at least 14,643 MB stayed free.
+``make signoff-memory`` wrote these peaks into ``runs/signoff_memory.csv`` for
+the next run. The whole command took 157 minutes on this machine (15 cores): the flows and
+views 10, the sign-off runs 123, and the own checks, view checks and proofs
+24, as ``build/flow/signoff_times.txt`` gives them. The time depends on the
+machine. Utilization of the changed final layout, the clock tree, hold
+buffers and spare cells included, is 69.9% against the own bound of 70%
+that 3.0 met after detailed placement with 67.6%.
 
 Not checked
 ~~~~~~~~~~~

@@ -8,7 +8,7 @@ The picture is of the 1.0 layout; release 1.1 adds 57 cells to it and moves none
 
 ## Targets
 
-This table gives releases 1.0 and 1.1 at 1.0 GHz, and releases 2.0, 3.0 and 3.1 have tables of their own below. Release 1.0 is the release run of commit `59d9105` ([runs/11_release.rst](runs/11_release.rst)). Release 1.1 is the release run of commit `301e88a`, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, which rebuilt and signed off both releases and gave SIGNOFF PASS for each under the release bars ([runs/12_release_1_1.rst](runs/12_release_1_1.rst)); where its figure equals 1.0's, one figure is given. The project's own checks, the floorplan check and the checks of the hand-off views ran on both layouts and passed. The release runs of 2.0 and 3.0 signed both off again, with the same verdicts.
+This table gives releases 1.0 and 1.1 at 1.0 GHz, and releases 2.0, 3.0 and 3.1 have tables of their own below. Release 1.0 is the release run of commit `59d9105` ([runs/11_release.rst](runs/11_release.rst)). Release 1.1 is the release run of commit `301e88a`, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, which rebuilt and signed off both releases and gave SIGNOFF PASS for each under the release bars ([runs/12_release_1_1.rst](runs/12_release_1_1.rst)); where its figure equals 1.0's, one figure is given. The project's own checks, the floorplan check and the checks of the hand-off views ran on both layouts and passed. The release runs of 2.0, 3.0 and 3.1 signed both off again, with the same verdicts.
 
 | target | limit | measured | measured by |
 |---|---|---|---|
@@ -39,7 +39,7 @@ Release 3.1 is release 3.0 with `CONTROL.HALT_ON_ERROR` (bit 1): while it and an
 
 The picture shows x 88 to 154 um, y 0 to 20 um of the 3.1 layout on M1 to M4: the cells, bank 3 on the left, and the 22 new nets highlighted, from the register file and the spare groups east of the bank row to the descriptor intake under it.
 
-The figures of 3.1 are from the sign-off run of `bullhead_rte_compact-eco` alone that recorded its row in `runs/signoff.csv` (SIGNOFF PASS, the record check not applicable while recording) and from the own checks, view checks and proofs on its layout; those of 3.0 from the release run of `fc6be42`. The release run of all five configurations is the next step, and until it has passed 3.1 is not released.
+Release 3.1 is commit `d85f29b`. Its figures are from the release run of that commit, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout beside the lock, which rebuilt and signed off all five configurations and gave SIGNOFF PASS for each under the release bars (for 3.1: 32 passed, 7 of 7 planted faults caught, 23 of 23 recorded figures matched), and then ran the floorplan check, the project's own checks, the view checks and the equivalence proofs on each layout ([runs/16_release_3_1.rst](runs/16_release_3_1.rst)). Those of 3.0 are from the release run of `fc6be42`; the 3.1 release run rebuilt 1.0, 1.1, 2.0 and 3.0 byte for byte.
 
 | target | limit | 3.1 | 3.0 | measured by |
 |---|---|---|---|---|
@@ -47,6 +47,7 @@ The figures of 3.1 are from the sign-off run of `bullhead_rte_compact-eco` alone
 | hold at FF (and SS, TT), 10 ps uncertainty | no negative slack | +2.8 ps at FF, +10.6 ps at TT, +21.1 ps at SS | +2.8, +12.0, +21.1 ps | sign-off `slack` |
 | `shift` mode at 100 MHz | no negative slack | +5.50 ns setup, +3.2 ps hold | +5.49 ns, +3.1 ps | sign-off `slack` |
 | cells added, removed, moved, resized | 0 (own goals) | 0, 0, 0, 0 | | sign-off `frozen`, `goals` |
+| utilization of the final layout | at most 70% (own bound) | 69.9%, clock tree, hold buffers and spares included | 67.6% after detailed placement | own check `utilization` |
 | nets rerouted | at most 60 (own goal) | 45 | | sign-off `frozen`, `goals` |
 | layers that do not change | M5 to M9, V4 to V8, base layers | unchanged | | sign-off `frozen` |
 | ports, pins, pin order, outline, placement, clock tree | unchanged | unchanged | | sign-off `frozen` |
@@ -59,6 +60,7 @@ The figures of 3.1 are from the sign-off run of `bullhead_rte_compact-eco` alone
 | DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | the same | sign-off `drc`, `lvs` |
 | scan | 16 chains, lengths within one | 772 and 773 flops, the new register on chain 12 | 772 and 773 | own check `scan-shift`, floorplan check |
 | equivalence | the twice-patched RTL | sign-off `equiv` and `rtl` pass; own proof in two steps passes | | sign-off, `make compact-eco-equivalence` |
+| coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% and 99.8%; 29 of 30 and 19 of 20 | the same | sign-off `coverage`, `mutants` |
 | hand-off views | equal to the views just built | LEF (3.0's pins) and three models equal; models within 0.5 ps of the flat block | within 0.6 ps | sign-off `rebuilt`, `make compact-eco-check-views`, `make compact-eco-check-lef` |
 
 The masks that change are M1, M2, M3 and M4 and the vias V1, V2 and V3 between them. M5 to M9, V4 to V8 and every base layer are those of 3.0, which sign-off's `[frozen]` table holds.
@@ -74,6 +76,8 @@ Known limitations of 3.1, beside those of 3.0:
 - The design review of the change came after its first run, not before the patch was written; its findings concerned the plan's evidence and wording and are closed or covered by the bench.
 - The project's own equivalence proof gives the spare flop that holds `control_halt` that register's name in its copy of the changed netlist, because without it the checker found no relation between the registers of the 3.0 and 3.1 syntheses within its time (run record Release 3.1).
 - One spare flop on `axi_clk` is left (`spare_g04_sdfhx1_0`).
+- The final layout fills 69.9% of the core against the own bound of 70%, so a further change on this layout has little room to grow its cells even where spares are at hand.
+- Hold at FF stays at 3.0's +2.8 ps on `desc_data[4]`; the integration notes give the hold that the chip must give at the `desc` inputs.
 - The change was built at 8 threads only.
 
 ## Release 3.0, the compact derivative
@@ -223,7 +227,7 @@ The reference model is `model/rte_model_pkg.sv`, a SystemVerilog package. `tile`
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's check and the unit tests in the simulator, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow from synthesis through placement with scan stitched, placed timing, the floorplan check, the equivalence proof of the placed netlist and sign-off's early checks on the placed DEF. It also proves the scaling register's hold property (`make test-formal`). For the 1.2 GHz grade CI runs sign-off's function checks at 0.833 ns, the grade's flow through placement with the same checks, the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks. For the compact derivative CI runs its flow through placement with the same strict checks (placed timing and the derivative's floorplan check), the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks on its placed DEF. `make signoff` rebuilds every stage to GDS and the hand-off views of release 1.0, the change of release 1.1, the 1.2 GHz grade, the compact derivative and the metal-only change of release 3.1, runs the whole sign-off of the five configurations (`signoff/bullhead_rte.toml`, `signoff/bullhead_rte_eco.toml`, `signoff/bullhead_rte_1200.toml`, `signoff/bullhead_rte_compact.toml` and `signoff/bullhead_rte_compact_eco.toml`), and then the floorplan check, the project's own checks and the checks of the views on each layout, and the equivalence proofs of the 1.1 change, the grade, the derivative and the 3.1 change; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. A sign-off run starts only while the peak memory of the runs under way and its own, as measured in the last release run (`runs/signoff_memory.csv`, renewed by `make signoff-memory`), fit the memory free at the start less 15% of the machine's (`SIGNOFF_KEEP_FREE`), because three runs side by side once left under 1 GB of 47 GB free. It writes its times, each run's measured peak and the peak memory in use to `build/flow/signoff_times.txt` and `build/flow/signoff_memory.csv`. In the release run of 3.0 on 15 cores the whole `make signoff` took 110 minutes with four configurations, at most three sign-off runs at once. CI also runs the patched bench of release 1.1 and the twice-patched bench of release 3.1. `make own-checks` runs the project's own checks on the final layout, `make handoff` writes the hand-off views, and `make views` renews the committed ones.
+The test command is `make ci`. It runs the reference model's check and the unit tests in the simulator, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow from synthesis through placement with scan stitched, placed timing, the floorplan check, the equivalence proof of the placed netlist and sign-off's early checks on the placed DEF. It also proves the scaling register's hold property (`make test-formal`). For the 1.2 GHz grade CI runs sign-off's function checks at 0.833 ns, the grade's flow through placement with the same checks, the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks. For the compact derivative CI runs its flow through placement with the same strict checks (placed timing and the derivative's floorplan check), the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks on its placed DEF. `make signoff` rebuilds every stage to GDS and the hand-off views of release 1.0, the change of release 1.1, the 1.2 GHz grade, the compact derivative and the metal-only change of release 3.1, runs the whole sign-off of the five configurations (`signoff/bullhead_rte.toml`, `signoff/bullhead_rte_eco.toml`, `signoff/bullhead_rte_1200.toml`, `signoff/bullhead_rte_compact.toml` and `signoff/bullhead_rte_compact_eco.toml`), and then the floorplan check, the project's own checks and the checks of the views on each layout, and the equivalence proofs of the 1.1 change, the grade, the derivative and the 3.1 change; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. A sign-off run starts only while the peak memory of the runs under way and its own, as measured in the last release run (`runs/signoff_memory.csv`, renewed by `make signoff-memory`), fit the memory free at the start less 15% of the machine's (`SIGNOFF_KEEP_FREE`), because three runs side by side once left under 1 GB of 47 GB free. It writes its times, each run's measured peak and the peak memory in use to `build/flow/signoff_times.txt` and `build/flow/signoff_memory.csv`. In the release run of 3.1 on 15 cores the whole `make signoff` took 157 minutes: 10 for the flows and views, 123 for the five sign-off runs at four jobs each, two at a time by their measured peaks (16.3 to 19.4 GB each), with at most 33.7 GB of 48 GB in use and at least 14.6 GB free, and 24 for the own checks, view checks and proofs. CI also runs the patched bench of release 1.1 and the twice-patched bench of release 3.1. `make own-checks` runs the project's own checks on the final layout, `make handoff` writes the hand-off views, and `make views` renews the committed ones.
 
 Needed on the machine:
 
