@@ -269,7 +269,7 @@ databases, in ``func`` at FF:
      - +2.8
 
 The figures are in ps at each step's start, read with an execution trace on
-the helper and no repair run. So the flow launched 0.6, 5.7 and 8.5 ps later
+``at_mean_arrival`` and no repair run. So the flow launched 0.6, 5.7 and 8.5 ps later
 than sign-off's register would have, and no hold repair aimed at this path,
 which stood above the margin of both repairs that ran; the routed ECO stage
 skipped its hold repair because its worst hold (4.2 ps, ``desc_data[3]`` in
