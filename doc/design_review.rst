@@ -362,8 +362,8 @@ The plan of release 3.1 (Bullhead-RTE release 3.1 engineering change) was review
      - The plan names no test of the halt edges, the meeting cases, each reset alone while halted or the first access after each reset. Both equivalence proofs hold the netlist to a synthesis of the patched RTL, so an RTL one edge late (``intake_enable`` registered once more, giving a last descriptor at E+2 and a first at W+3 after a halt clear) would pass them.
      - medium
      - The testbench patch of 3.1 has directed cases for every edge of the interface's table, every meeting case of 3.1, each reset alone while halted and an access in the first cycle after each reset, checked to the edge, and the plan lists them.
-     - bench runs of 3.1 on the RTL and on the changed netlist (sign-off ``bench``, ``gatesim``)
-     - see the run record of release 3.1
+     - bench run ``errors,halt`` of 3.1 (sign-off ``bench``, ``coverage``, ``mutants``)
+     - closed: the run passes in the release run of commit ``d85f29b``
    * - H2
      - Two setup figures of the plan's timing table could not belong to the paths named: 97.9 ps on a scan path of a 10 ns mode and 104.9 ps from ``write_value[1]``, against 417.1 ps from the port ``s_axi_awvalid`` to the same register.
      - medium
