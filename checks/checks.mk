@@ -128,6 +128,35 @@ idle_power = rm -rf $(2) && mkdir -p $(2) \
 check-idle-power:
 	$(call own_check,idle_power,$(call idle_power,$(POWER_NETLIST),$(CHECKS_OUT)/idle_power))
 
+# the standard-cell power of the busy window by class and by unit, the macros'
+# power and accesses, and each clock gate's open share, from the activity
+# that the idle-power check recorded in folder $(1)
+POWER_TABLES_TITLE ?= busy window
+power_tables = POWER_LIBS="$(call check_libs,TT)" POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(POWER_SDC) \
+    POWER_SCOPE=$(BENCH_TOP)/dut POWER_SAIF=$(1)/busy_pins.saif POWER_OUTPUT=$(2)/instances.txt $(CHECK_STA) checks/power_breakdown.tcl \
+  && $(CHECK_PYTHON) checks/power_tables.py --netlist $(POWER_NETLIST) --instances $(2)/instances.txt --saif $(1)/busy_pins.saif \
+     --title "$(POWER_TABLES_TITLE)" --output $(2)/tables.rst --csv $(2)/tables.csv
+
+power-tables:
+	@rm -rf $(CHECKS_OUT)/power_tables && mkdir -p $(CHECKS_OUT)/power_tables
+	( $(call power_tables,$(CHECKS_OUT)/idle_power,$(CHECKS_OUT)/power_tables) ) > $(CHECKS_OUT)/power_tables/tables.log 2>&1 \
+	  || { tail -n 5 $(CHECKS_OUT)/power_tables/tables.log; exit 1; }
+	@grep '^power_tables: ' $(CHECKS_OUT)/power_tables/tables.log
+
+# every unit and macro access gate closed in the parked window, and each macro
+# access gate open in no more busy edges than release 3.1's macro took
+# accesses, on the workload in the RTL
+GATE_ACCESSES ?= runs/macro_accesses_3_1.csv
+gate_activity = rm -rf $(2) && mkdir -p $(2) \
+  && $(CHECK_RUN_SIM) $(call check_sim_tops,$(BENCH_TOP) gate_activity) $(1) $(MACRO_MODELS) \
+     $(addprefix $(CHECK_SIM_LIBRARY) ,$(CLOCK_GATE_MODELS)) $(call design_json,["bench"]["files"]) checks/gate_activity.sv \
+     +test=workload > $(2)/workload.log 2>&1 \
+  && $(CHECK_PYTHON) checks/gate_activity.py --period $$(python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])') \
+     --accesses $(GATE_ACCESSES) $(2)/workload.log
+
+check-gate-activity:
+	$(call own_check,gate_activity,$(call gate_activity,$(RTL),$(CHECKS_OUT)/gate_activity))
+
 own-checks: check-scan-shift check-reset-state check-utilization check-insertion-delay check-slvt-share check-idle-power
 
 # each planted fault must fail its check with the check's own message
@@ -168,5 +197,5 @@ else
 	@echo "own checks faults: 6 planted, 6 caught"
 endif
 
-.PHONY: check-scan-shift check-reset-state check-utilization check-insertion-delay check-slvt-share check-idle-power \
+.PHONY: power-tables check-gate-activity check-scan-shift check-reset-state check-utilization check-insertion-delay check-slvt-share check-idle-power \
 	own-checks own-checks-faults
