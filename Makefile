@@ -21,18 +21,18 @@ comma := ,
 # reads the derivative's settings after 1.0's, or its own script where it has
 # one. The grade has its own constraints; the compact derivative keeps 1.0's.
 GRADE ?=
-DERIVATIVE := $(if $(filter 1200,$(GRADE)),grade,$(GRADE))
-RELEASE := $(if $(filter 1200,$(GRADE)),2.0,$(if $(filter compact,$(GRADE)),3.0))
+DERIVATIVE := $(if $(filter 1200,$(GRADE)),grade,$(if $(filter lp,$(GRADE)),compact_lp,$(GRADE)))
+RELEASE := $(if $(filter 1200,$(GRADE)),2.0,$(if $(filter compact,$(GRADE)),3.0,$(if $(filter lp,$(GRADE)),4.0)))
 CONSTRAINTS_DIR := constraints$(if $(filter 1200,$(GRADE)),/$(GRADE))
 ifneq ($(GRADE),)
 ECO_BUILD ?= $(patsubst %/$(DERIVATIVE),%/eco,$(BUILD))
 BASE_BUILD ?= $(patsubst %/$(DERIVATIVE),%/flow,$(BUILD))
-GRADE_RTL ?= $(ECO_BUILD)/rtl
+GRADE_RTL ?= $(if $(filter lp,$(GRADE)),$(BUILD),$(ECO_BUILD))/rtl
 export FLOW_CONSTRAINTS := $(CONSTRAINTS_DIR)
 export FLOW_RTL := $(GRADE_RTL)
 SYNTH_SCRIPT := tools/synth_$(GRADE).tcl
 endif
-SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(GRADE),_$(GRADE)).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(GRADE),_$(if $(filter lp,$(GRADE)),compact_)$(GRADE)).toml
 SIGNOFF_VARS := $(if $(GRADE),-D build=$(BASE_BUILD) -D eco=$(ECO_BUILD) -D $(DERIVATIVE)=$(BUILD))
 ifeq ($(GRADE),1200)
 DESIGN_JSON := $(BUILD)/design.json
@@ -43,18 +43,26 @@ endif
 ifeq ($(GRADE),compact)
 DESIGN_JSON := $(ECO_BUILD)/design.json
 endif
+ifeq ($(GRADE),lp)
+DESIGN_JSON := $(BUILD)/design.json
+LOCKSTEP_REF := $(COMPACT_ECO_BUILD)/rtl
+LOCKSTEP_NEW := $(BUILD)/rtl
+LOCKSTEP_TB := $(COMPACT_ECO_BUILD)/tb
+LOCKSTEP_OUT := build/checks/$(notdir $(BUILD))/lockstep
+SIGNOFF_VARS += -D compact=$(COMPACT_BUILD) -D compact_eco=$(COMPACT_ECO_BUILD)
+endif
 pnr = $(if $(GRADE),FLOW_STAGE=$(1) $(PNR) flow/$(GRADE)/stage.tcl,$(PNR) $(1))
 view = $(if $(GRADE),FLOW_STAGE=$(1) $(OPENROAD_VIEW) flow/$(GRADE)/stage.tcl,$(OPENROAD_VIEW) $(1))
-stage_script = $(or $(if $(GRADE),$(wildcard flow/$(GRADE)/$(1).tcl)),flow/$(1).tcl)
+stage_script = $(or $(if $(GRADE),$(wildcard flow/$(GRADE)/$(1).tcl)),$(if $(filter lp,$(GRADE)),$(wildcard flow/compact/$(1).tcl)),flow/$(1).tcl)
 
-setting = $(shell echo 'source flow/settings.tcl; $(if $(GRADE),source flow/$(GRADE)/settings.tcl; )puts [join $$$(1)]' | tclsh)
+setting = $(shell echo 'source flow/settings.tcl; $(if $(filter lp,$(GRADE)),source flow/compact/settings.tcl; )$(if $(GRADE),source flow/$(GRADE)/settings.tcl; )puts [join $$$(1)]' | tclsh)
 SLOW_LIBS := $(call setting,slow_libs)
 RTL := $(call setting,rtl_files)
 
 # a stage is redone when the content of its inputs changes, because its stamp
 # is named by a hash of its scripts, settings and the stamp of the stage before
 FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk $(wildcard constraints/*.sdc tools/hooks/*.tcl) \
-  $(if $(GRADE),$(wildcard flow/$(GRADE)/*.tcl $(CONSTRAINTS_DIR)/*.sdc))
+  $(if $(GRADE),$(wildcard flow/$(GRADE)/*.tcl $(CONSTRAINTS_DIR)/*.sdc)) $(if $(filter lp,$(GRADE)),$(wildcard flow/compact/*.tcl flow/1200/eco.tcl))
 hash = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -177,6 +185,10 @@ ifeq ($(GRADE),1200)
 	cmp <(sed -n '/^  PIN /,/^  END /p' views/$(DESIGN).lef) <(sed -n '/^  PIN /,/^  END /p' $(VIEWS)/$(DESIGN).lef) \
 	  && echo "the pins and supply shapes of the grade's abstract are those of 1.0"
 endif
+ifeq ($(GRADE),lp)
+	cmp <(sed -n '/^  PIN /,/^  END /p' views/3.0/$(DESIGN).lef) <(sed -n '/^  PIN /,/^  END /p' $(VIEWS)/$(DESIGN).lef) \
+	  && echo "the pins and supply shapes of the abstract of 4.0 are those of 3.0"
+endif
 
 # each planted fault must fail its check with the check's own message
 views-faults: handoff
@@ -208,7 +220,7 @@ timing: timing_func timing_shift
 
 # floorplan and scan targets held against the placed design
 # (the compact derivative's outline, pins and spare cells have a check of their own)
-FLOORPLAN_CHECK := scripts/check_floorplan$(if $(filter compact,$(GRADE)),_compact).tcl
+FLOORPLAN_CHECK := scripts/check_floorplan$(if $(filter compact lp,$(GRADE)),_compact).tcl
 check_floorplan_KEY := $(call hash,$(detail_place_KEY),$(FLOORPLAN_CHECK) $(FLOW_COMMON))
 $(STAMPS)/check_floorplan.$(check_floorplan_KEY): | $(STAMPS)/detail_place.$(detail_place_KEY)
 	$(call run_stage,check_floorplan,CHECK_DEF=$(BUILD)/place/placed.def $(call pnr,$(FLOORPLAN_CHECK)),\
@@ -227,6 +239,18 @@ $(STAMPS)/equivalence.$(EQUIV_KEY): | $(STAMPS)/detail_place.$(detail_place_KEY)
 	$(call run_stage,equivalence,cd $(EQUIV_DIR) && $(EQUIV))
 
 equivalence: $(STAMPS)/equivalence.$(EQUIV_KEY)
+
+# the same proof for the final netlist, with its clock tree, hold buffers and
+# spare cells
+FINAL_EQUIV_DIR := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/final_equivalence
+FINAL_EQUIV_KEY := $(call hash,$(final_KEY),scripts/remove_ports.py tools/tools.mk)
+$(STAMPS)/final_equivalence.$(FINAL_EQUIV_KEY): | $(STAMPS)/final.$(final_KEY)
+	@rm -rf $(FINAL_EQUIV_DIR) && mkdir -p $(FINAL_EQUIV_DIR)/in
+	python3 scripts/remove_ports.py scan_out < $(FINAL).v > $(FINAL_EQUIV_DIR)/in/final.v
+	$(call EQUIV_JOB,$(FINAL_EQUIV_DIR),in/final.v,$(addprefix $(SYNTH_RTL)/,$(notdir $(RTL))))
+	$(call run_stage,final_equivalence,cd $(FINAL_EQUIV_DIR) && $(EQUIV))
+
+final-equivalence: $(STAMPS)/final_equivalence.$(FINAL_EQUIV_KEY)
 
 # feed points of the supply nets for the sign-off configuration, where the chip
 # grid lands on the block's M9 straps
@@ -357,7 +381,9 @@ signoff_run_2_0 = signoff run signoff/$(DESIGN)_1200.toml -D build=$(BUILD) -D e
 signoff_run_3_0 = signoff run signoff/$(DESIGN)_compact.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -D compact=$(COMPACT_BUILD)
 signoff_run_3_1 = signoff run signoff/$(DESIGN)_compact_eco.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -D compact=$(COMPACT_BUILD) \
   -D compact_eco=$(COMPACT_ECO_BUILD)
-SIGNOFF_RELEASES := 1_0 1_1 2_0 3_0 3_1
+signoff_run_4_0 = signoff run signoff/$(DESIGN)_compact_lp.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -D compact=$(COMPACT_BUILD) \
+  -D compact_eco=$(COMPACT_ECO_BUILD) -D compact_lp=$(LP_BUILD)
+SIGNOFF_RELEASES := 4_0 1_0 1_1 2_0 3_0 3_1
 
 signoff-run-%:
 	$(signoff_run_$*) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$*.log 2>&1
@@ -369,7 +395,7 @@ signoff-run-%:
 # $(BUILD)/signoff_memory.csv, and make signoff-memory commits them.
 SIGNOFF_PEAKS := runs/signoff_memory.csv
 SIGNOFF_KEEP_FREE ?= 15
-signoff: handoff eco-handoff grade-handoff compact-handoff compact-eco-rtl compact-eco-synth compact-eco-handoff
+signoff: handoff eco-handoff grade-handoff compact-handoff compact-eco-rtl compact-eco-synth compact-eco-handoff lp-handoff
 	@status=0; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) check-release-hashes release-hashes-faults || status=1; \
 	started=$$(date +%s); \
@@ -382,7 +408,9 @@ signoff: handoff eco-handoff grade-handoff compact-handoff compact-eco-rtl compa
 	$(GRADE_MAKE) check-floorplan own-checks check-views check-lef equivalence || status=1; \
 	$(COMPACT_MAKE) check-floorplan own-checks check-views check-lef equivalence || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) compact-eco-check-floorplan compact-eco-own-checks compact-eco-check-views \
-	  compact-eco-check-lef compact-eco-equivalence || status=1; \
+	  compact-eco-check-lef compact-eco-equivalence compact-eco-power-tables || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) lp-check-floorplan lp-own-checks lp-check-gate-activity lp-power-tables lp-check-views \
+	  lp-check-lef lp-equivalence lp-final-equivalence lp-lockstep lp-lockstep-faults || status=1; \
 	ended=$$(date +%s); \
 	{ echo "flows and views $$(( (started - $(SIGNOFF_START) + 30) / 60 )) min"; \
 	  echo "sign-off runs, with $(SIGNOFF_JOBS) jobs each, $$(( (signed - started + 30) / 60 )) min"; \
@@ -400,7 +428,7 @@ signoff-memory:
 # from a clean checkout; make signoff compares every rebuilt file with them
 RELEASE_HASHES := runs/release_hashes.txt
 BUILD_ROOT := $(patsubst %/flow,%,$(BUILD))
-HASH_RELEASES ?=
+HASH_RELEASES ?= $(if $(shell grep -s '^4\.0 ' $(RELEASE_HASHES)),4.0=compact_lp)
 release_hashes = python3 scripts/release_hashes.py $(addprefix --release ,$(HASH_RELEASES))
 
 release-hashes:
@@ -425,6 +453,33 @@ release-hashes-faults:
 # the sign-off command's early checks on the placed DEF
 early: detail_place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_VARS) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff_early
+
+# the standard-cell power of a stage's database on the workload, with the
+# parasitics that the stage estimates, by the idle-power check and its tables
+stage_power_place := place placed.odb placement
+stage_power_cts := cts repaired.odb placement
+stage_power_global_route := route global.odb global_routing
+
+stage-power-%:
+	@rm -rf $(BUILD)/power/$* && mkdir -p $(BUILD)/power/$*
+	STAGE_FOLDER=$(word 1,$(stage_power_$*)) STAGE_DB=$(word 2,$(stage_power_$*)) STAGE_PARASITICS=$(word 3,$(stage_power_$*)) \
+	  STAGE_OUTPUT=$(BUILD)/power/$* $(call pnr,scripts/stage_power.tcl) > $(BUILD)/power/$*/stage.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/power/$*/stage.log; exit 1; }
+	$(MAKE) --no-print-directory POWER_NETLIST=$(BUILD)/power/$*/$(DESIGN).v POWER_SPEF=$(BUILD)/power/$*/$(DESIGN).spef \
+	  CHECKS_OUT=$(BUILD)/power/$* POWER_TABLES_TITLE="$* stage" check-idle-power power-tables
+
+# the input delays' reference register and the hold at the desc inputs, as
+# each stage reads its database
+READINGS := cts:ordered.odb:placement route:global.odb:global_routing route:routed.odb:extracted final:$(DESIGN).odb:extracted
+
+reference-reading:
+	@mkdir -p $(CHECKS_OUT)/reference_reading
+	@for reading in $(READINGS); do \
+	  IFS=: read -r stage db parasitics <<< "$$reading"; \
+	  log=$(CHECKS_OUT)/reference_reading/$${stage}_$${db%.odb}.log; \
+	  READING_STAGE=$$stage READING_DB=$$db READING_PARASITICS=$$parasitics $(call pnr,scripts/reference_reading.tcl) > $$log 2>&1 \
+	    || { tail -n 5 $$log; exit 1; }; \
+	  grep '^reading: ' $$log || { tail -n 5 $$log; exit 1; }; done | tee $(CHECKS_OUT)/reference_reading/readings.txt
 
 # a picture of the placed design
 picture: detail_place
@@ -523,6 +578,32 @@ COMPACT_ECO_BUILD ?= $(patsubst %/flow,%/compact_eco,$(BUILD))
 
 compact-eco-%: eco-rtl
 	$(COMPACT_MAKE) COMPACT_ECO_BUILD=$(COMPACT_ECO_BUILD) metal-$*
+
+# release 4.0: the power recovery of release 3.1, laid out anew in 3.0's
+# outline and pins from the thrice-patched RTL. make lp-TARGET runs TARGET of
+# the derivative's make in its own folder, with the compact derivative's
+# settings and stage scripts where 4.0 has none of its own.
+LP_BUILD ?= $(patsubst %/flow,%/compact_lp,$(BUILD))
+LP_PATCHES := eco/rtl_4_0.patch
+LP_MAKE = $(MAKE) --no-print-directory GRADE=lp BUILD=$(LP_BUILD) BASE_BUILD=$(BUILD) ECO_BUILD=$(ECO_BUILD) \
+  COMPACT_BUILD=$(COMPACT_BUILD) COMPACT_ECO_BUILD=$(COMPACT_ECO_BUILD)
+
+# the thrice-patched RTL with the locked bench and design description
+lp_rtl_KEY := $(call hash,lp_rtl $(COMPACT_ECO_BUILD) $(LP_BUILD),$(LP_PATCHES) eco/rtl.patch eco/rtl_3_1.patch \
+  eco/testbench.patch eco/testbench_3_1.patch $(RTL) design.json $(wildcard tb/*.sv tb/*.f))
+$(LP_BUILD)/stamps/lp_rtl.$(lp_rtl_KEY):
+	@mkdir -p $(LP_BUILD)/stamps && rm -f $(LP_BUILD)/stamps/lp_rtl.*
+	@rm -rf $(LP_BUILD)/rtl $(LP_BUILD)/tb
+	cp -r $(COMPACT_ECO_BUILD)/rtl $(COMPACT_ECO_BUILD)/tb $(COMPACT_ECO_BUILD)/design.json $(LP_BUILD)/
+	for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_BUILD) < $$patch; done
+	sed -i -e 's|"$(COMPACT_ECO_BUILD)/|"$(LP_BUILD)/|' $(LP_BUILD)/design.json
+	@touch $@
+
+lp-rtl: compact-eco-rtl
+	@$(MAKE) --no-print-directory $(LP_BUILD)/stamps/lp_rtl.$(lp_rtl_KEY)
+
+lp-%: lp-rtl
+	$(LP_MAKE) $*
 
 ifeq ($(GRADE),compact)
 METAL_BUILD := $(COMPACT_ECO_BUILD)
@@ -625,6 +706,12 @@ metal-own-checks: metal-change metal-rtl
 	  RESET_RTL="$(METAL_BUILD)/rtl/rte_pkg.sv $(METAL_RTL)" RTL="$(METAL_BUILD)/rtl/rte_pkg.sv $(METAL_RTL)" \
 	  UTILIZATION_DEF=$(METAL_FINAL).def UTILIZATION_STAGE="of the changed final layout, the spare cells included" own-checks
 
+# the power tables of the 3.1 layout, from the activity that its own checks
+# recorded
+metal-power-tables: metal-change metal-rtl
+	$(MAKE) --no-print-directory GRADE=compact BUILD=$(METAL_BUILD) ECO_BUILD=$(ECO_BUILD) DESIGN_JSON=$(METAL_BUILD)/design.json \
+	  CHECKS_OUT=build/checks/compact_eco POWER_TABLES_TITLE="Release 3.1, busy window" power-tables
+
 # equivalence of the changed netlist with the twice-patched RTL, in the two
 # steps of release 1.1. The proof's copy of the changed netlist gives the
 # spare flop that holds control_halt that register's name, as the change's
@@ -671,20 +758,21 @@ metal-picture: metal-gds
 	  $(call view,scripts/eco_picture.tcl) > $(METAL_BUILD)/logs/metal_picture.log 2>&1 || { tail -n 20 $(METAL_BUILD)/logs/metal_picture.log; exit 1; }
 
 .PHONY: metal-rtl metal-synth metal-change metal-gds metal-handoff metal-views metal-check-views metal-check-lef \
-  metal-check-floorplan metal-own-checks metal-equivalence metal-floorplan-faults metal-floorplan-check metal-picture
+  metal-check-floorplan metal-own-checks metal-power-tables metal-equivalence metal-floorplan-faults metal-floorplan-check metal-picture
 endif
 
-ci: ci-tests ci-flow grade-ci-flow compact-ci-flow
+ci: ci-tests ci-flow grade-ci-flow compact-ci-flow lp-ci-flow lp-lockstep
 
 include tests/tests.mk
 include checks/checks.mk
+include checks/lockstep.mk
 
 clean-flow:
 	rm -rf $(BUILD)
 
-ECO_PHONY := eco-rtl eco-synth eco-functional eco-gds eco-handoff eco-views eco-check-views eco-check-lef \
+ECO_PHONY := lp-rtl eco-rtl eco-synth eco-functional eco-gds eco-handoff eco-views eco-check-views eco-check-lef \
   eco-check-floorplan eco-own-checks eco-equivalence
 
 .PHONY: $(ECO_PHONY) grade-design grade-baseline class-slack synth floorplan macros pins power scan_swap global_place scan_stitch detail_place place \
 	cts cts_repair global_route detail_route eco final clock route gds handoff views check-views check-lef views-faults power-sources signoff signoff-memory \
-	timing timing_func timing_shift check-floorplan equivalence release-hashes check-release-hashes release-hashes-faults early picture picture-routed flow-faults route-faults ci-flow ci clean-flow
+	timing timing_func timing_shift check-floorplan equivalence final-equivalence release-hashes check-release-hashes release-hashes-faults reference-reading early picture picture-routed flow-faults route-faults ci-flow ci clean-flow

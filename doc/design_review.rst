@@ -400,3 +400,55 @@ The plan of release 3.1 (Bullhead-RTE release 3.1 engineering change) was review
      - The loads are pins A2 and A3 of the mux, the routed length of every new net is given, the moved via is stated, and the windows lie outside the macros.
      - document change
      - closed
+
+Release 4.0 review
+------------------
+
+The power recovery plan of release 4.0 (Bullhead-RTE release 4.0 power recovery plan) was reviewed before its RTL patch was written, against the requirements, the specification, the interface and the plan with its breakdown tables alone. The reviewer worked a stall in the cycle a gate closes, each reset alone while a gated macro is idle and the first access after it, the first access after a gate opens, scan shift and capture through every new gate, the parked state, insertion delay and hold with the new gates and the smaller tree cells, the macros' timing behind a gate, and the estimated savings against the tables. The access gates' function held in every case: a macro whose enable is low at an edge is left as it was, for both macro types. L1 to L6 are faults of the plan's estimates and evidence, and the plan was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - L1
+     - With F1 as measured (2.67 mW less at clock tree repair), the estimate's 0.35 mW offset and F2's cost, F3 had to recover 0.60 to 0.95 mW, and its 0.7 mW rested on no figure of the tables, so the plan could end 0.25 mW over the 28.52 mW target.
+     - high
+     - Each step was measured at clock tree repair before the next: smaller gate cells (ICGx1) doubled the gates and raised the power to 32.50 mW and were dropped, BUFx2 and BUFx3 in the tree's list saved nothing and lengthened the tree and were dropped, and F3 is now the register-group gates driving their registers without the cluster buffer, within 20 um and 16 registers, which gave 28.00 mW at clock tree repair with F1 and F2.
+     - own check ``idle-power`` on the 4.0 layout; run record Release 4.0
+     - open until the release run
+   * - L2
+     - The access gate sits in series ahead of the macro's clock buffer, so hanging the gate where 3.0 hung the pin makes the macro pin later by the gate's delay, and the 40 ps lead is no longer known.
+     - medium
+     - The tree stage chooses each gate's feed by the arrival at the macro pin, gate and buffer included, first with an estimate of their delay and then with the delay seen, and reports each macro's arrival against its target. The unit gate itself is no feed, because a long wire on its output slowed its whole branch by 45 ps.
+     - ``cts`` stage report of ``make lp-cts``; sign-off ``slack``
+     - open until the release run
+   * - L3
+     - Parked power changes little while full load falls, so the idle share rises; the plan gave no parked figure for 4.0.
+     - medium
+     - The plan gives the limit (parked at most 4.28 mW at a full load of 28.52 mW) and the measured shares at each step.
+     - own check ``idle-power`` on the 4.0 layout
+     - open until the release run
+   * - L4
+     - F2's saving on a transpose buffer counted one of its two clock pins, so the macros save about 25 mW, not 16 mW, and the buffers then fall below the specification's 3 mW and need an IR add-on, which 3.1 did not.
+     - low
+     - The plan counts both pins, and each type's add-on is set from the Liberty power of its least loaded instance on the 4.0 layout.
+     - sign-off ``power``, ``ir``; integration notes
+     - open until the release run
+   * - L5
+     - The causes table gave 2.2 mW for F1 where its own figures give 2.68 mW; 156 registers, not 44, stand directly behind the five unit gates; the gate count is 1,107.
+     - low
+     - The figures are corrected.
+     - document change
+     - closed
+   * - L6
+     - The worst setup path (accumulators to scaling) has both ends behind register-group gates, whose clock paths F1 and F3 change, so it is not untouched.
+     - low
+     - The plan gives the path's slack on the 4.0 layout.
+     - sign-off ``slack``; run record Release 4.0
+     - open until the release run

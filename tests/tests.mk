@@ -47,9 +47,13 @@ test-grade-function: grade-design
 test-compact-eco-function: compact-eco-rtl
 	signoff run signoff/bullhead_rte_compact_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff_compact_eco_function
 
-ci-tests: test-model test-units test-formal test-function test-eco-function test-grade-function test-compact-eco-function
+# the same for release 4.0, on the thrice-patched RTL under the locked bench
+test-lp-function: lp-rtl
+	signoff run signoff/bullhead_rte_compact_lp.toml -j $(THREADS) --only lock,design,bench --out build/signoff_lp_function
 
-.PHONY: test-model test-units test-formal test-function test-eco-function test-grade-function test-compact-eco-function ci-tests
+ci-tests: test-model test-units test-formal test-function test-eco-function test-grade-function test-compact-eco-function test-lp-function
+
+.PHONY: test-model test-units test-formal test-function test-eco-function test-grade-function test-compact-eco-function test-lp-function ci-tests
 
 # the compact derivative's floorplan check against faults planted in copies of
 # its placed DEF, each caught by its own line
