@@ -1,5 +1,6 @@
 import argparse
 import collections
+import csv as csv_format
 import os
 import re
 import sys
@@ -239,7 +240,7 @@ for kind in CLASSES:
     cells_count = {"register clock pins": counts["register"], "register internal": counts["register"],
                    "register output nets": counts["register"], "leakage": ""}.get(kind, counts[kind])
     rows.append([kind, f"{cells_count:,}" if cells_count != "" else "", f"{value * mw:.3f}", f"{100 * value / cell_total:.1f}%"])
-    csv.append(f"class,{kind},{value * mw:.4f}")
+    csv.append(["class", kind, f"{value * mw:.4f}"])
 rows.append(["total", f"{sum(counts.values()):,}", f"{cell_total * mw:.3f}", "100%"])
 table(["class", "cells", "mW", "share"], rows)
 
@@ -251,7 +252,7 @@ rows = []
 for unit in units:
     total = sum(by_unit[unit].values())
     rows.append([unit, f"{total * mw:.3f}"] + [f"{by_unit[unit][kind] * mw:.3f}" for kind in CLASSES])
-    csv.append(f"unit,{unit},{total * mw:.4f}," + ",".join(f"{by_unit[unit][kind] * mw:.4f}" for kind in CLASSES))
+    csv.append(["unit", unit, f"{total * mw:.4f}"] + [f"{by_unit[unit][kind] * mw:.4f}" for kind in CLASSES])
 table(["unit", "mW"] + [short[kind] for kind in CLASSES], rows)
 
 
@@ -272,7 +273,7 @@ for name, master, internal, switching, leakage in sorted(macros):
     total = internal + switching + leakage
     rows.append([name, master, f"{total * mw:.3f}", f"{100 * read:.1f}%", f"{100 * write:.1f}%",
                  f"{read * cycles:.0f}", f"{write * cycles:.0f}"])
-    csv.append(f"macro,{name},{total * mw:.4f},{read * cycles:.0f},{write * cycles:.0f}")
+    csv.append(["macro", name, f"{total * mw:.4f}", f"{read * cycles:.0f}", f"{write * cycles:.0f}"])
 table(["macro", "type", "mW", "read", "written", "reads", "writes"], rows)
 
 # each clock gate: the share of cycles it is open against the share in
@@ -297,7 +298,7 @@ for master, name, pins in cells:
     mean = sum(rates) / len(rates) if rates else 0.0
     clock_power = sum(clock_pin[register] for register in registers)
     gates.append((name, len(registers), open_share, busiest, mean, clock_power))
-    csv.append(f"gate,{name},{len(registers)},{open_share:.4f},{busiest:.4f},{mean:.4f},{clock_power * mw:.4f}")
+    csv.append(["gate", name, len(registers), f"{open_share:.4f}", f"{busiest:.4f}", f"{mean:.4f}", f"{clock_power * mw:.4f}"])
 gates.sort(key=lambda gate: -(gate[5] * max(gate[2] - gate[3], 0.0)))
 rows = [[name, f"{count}", f"{100 * open_share:.1f}%", f"{100 * busiest:.1f}%", f"{100 * mean:.1f}%", f"{clock_power * mw:.3f}"]
         for name, count, open_share, busiest, mean, clock_power in gates[:25]]
@@ -307,6 +308,6 @@ table(["gate", "registers", "open", "busiest register", "mean register", "clock 
 
 with open(arguments.output, "w") as file:
     file.write("\n".join(lines) + "\n")
-with open(arguments.csv, "w") as file:
-    file.write("\n".join(csv) + "\n")
+with open(arguments.csv, "w", newline="") as file:
+    csv_format.writer(file).writerows(csv)
 print(f"power_tables: {cell_total * mw:.3f} mW standard cells, {macro_total * mw:.3f} mW macros, {len(gates)} gates, {len(macros)} macros")
