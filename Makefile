@@ -411,6 +411,8 @@ signoff: handoff eco-handoff grade-handoff compact-handoff compact-eco-rtl compa
 	  compact-eco-check-lef compact-eco-equivalence compact-eco-power-tables || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) lp-check-floorplan lp-own-checks lp-check-gate-activity lp-power-tables lp-check-views \
 	  lp-check-lef lp-equivalence lp-final-equivalence lp-lockstep lp-lockstep-faults || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) lp-check-utilization UTILIZATION_DEF=$(LP_BUILD)/final/$(DESIGN).def \
+	  UTILIZATION_STAGE="of the final layout, clock tree, hold buffers and spare cells included" CHECKS_OUT=build/checks/compact_lp_final || status=1; \
 	ended=$$(date +%s); \
 	{ echo "flows and views $$(( (started - $(SIGNOFF_START) + 30) / 60 )) min"; \
 	  echo "sign-off runs, with $(SIGNOFF_JOBS) jobs each, $$(( (signed - started + 30) / 60 )) min"; \

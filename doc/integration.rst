@@ -437,6 +437,45 @@ Spare cells left after the change, by ninth of the core (cells counted where the
 
 The new register joins scan chain 12 after ``u_axi_regs.read_word[3]``, so chain 12 has 773 flops and one more inversion than in 3.0: a test program takes chain lengths and polarities from the 3.1 netlist. The change used six NAND2x1, five NOR2x1, seven INVx2, two AOI22x1, one OAI22x1 and one SDFHx1, all in groups g02, g03, g04, g05 and g09 beside the AXI4-Lite registers and the descriptor intake. Of the two spare flops on ``axi_clk``, one is left (``spare_g04_sdfhx1_0``), and the south-east ninth, where the register file stands, keeps 18 to 20 of each two-input gate and inverter.
 
+Release 4.0
+-----------
+
+Release 4.0 is release 3.1's function with the power changes of the thrice-patched RTL, laid out anew in 3.0's outline (Bullhead-RTE release 4.0 power recovery plan). It is a drop-in for 3.1: the outline, the pins, their layers and order, the supply straps and feed points, the register map (``ID`` 0x52544502), the constraints of both modes and the port budgets are 3.1's, and in ``func`` every output that the interface defines carries 3.1's value in every cycle. Its abstract (``views/4.0/``) has 3.0's pins and supply shapes. What the chip sees differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 3.1
+     - 4.0
+   * - timing models
+     - ``views/3.1/``
+     - ``views/4.0/``, from the new layout: every arc's figures differ, the arcs are 3.1's
+   * - insertion delay at flops, mean and worst (SS)
+     - 302.2, 320.5 ps
+     - 285.1, 315.7 ps
+   * - earliest data change at the ``desc`` inputs after ``clk`` at FF
+     - 152.4 ps
+     - 119.0 ps (below)
+   * - standard cells on the workload, busy window (typical)
+     - 31.691 mW
+     - 28.053 mW
+   * - macros' Liberty power, same window
+     - 31.471 mW
+     - 7.105 mW
+   * - parked, standard cells
+     - 1.626 mW
+     - 1.491 mW
+   * - scan chains
+     - 772 and 773 flops, chain 12 with one more inversion
+     - 772 and 773 flops in a new order; a test program takes lengths and polarities from the 4.0 netlist
+
+Each macro's clock now passes an access gate inside its wrapper, which opens only in cycles in which the macro is read or written, so a macro draws its clock charge only then. The static IR analysis still takes each bank at 4 mW and each transpose buffer at 3 mW. ``macro_mw`` is one figure for each macro type, taken from the least loaded instance on the workload (bank 3, 0.626 mW, so 3.38 mW is added to every bank; the forward lane's buffer 0, 1.139 mW, so 1.87 mW is added to every buffer), which overstates the other banks by up to 0.020 mW and the other buffers by up to 0.002 mW. The chip's own power budget for the block should take the models' power, and the IR figures stand for full activity as before.
+
+At FF the data on ``desc_*`` must not change earlier than 119.0 ps after the rising edge of ``clk`` at the block's pin. Sign-off takes ``u_inv_lane.g_column[12].u_mac_column.accumulator_carry_high[10]`` as the input delays' reference, whose early clock arrival at FF is 137.6 ps. Read with sign-off's own constraints at FF, the worst hold from a ``desc`` input (``desc_data[5]`` into ``u_desc_in.held[5]``) has 35.5 ps of slack, and the place-and-route tool's reading of the final database, with the parasitics read before the constraints, gives 18.6 ps (into ``u_desc_in.held_valid``). The limit is the reference arrival less the smaller slack, 137.6 - 18.6 ps.
+
+The chip must use 4.0's netlist, GDS, SPEF and models together, and may place 4.0 wherever it places 3.0 or 3.1.
+
 Hold at the descriptor inputs
 -----------------------------
 

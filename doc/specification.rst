@@ -279,7 +279,7 @@ The modes are ``func`` and ``shift``. In shift mode ``scan_en`` is high, it open
 
 Resets are synchronous and active low, because no ASAP7 scan flop has an asynchronous reset. A synchronous reset reaches only registers whose clock runs, so every unit clock gate's enable includes ``reset_active``, a register that samples ``!rst_n`` on the free-running clock. From release 1.1 the core logic is also reset from ``reset_active`` rather than from ``rst_n``, and the stream handshakes are held low while it is set, so that no port takes or gives a beat at an edge at which the logic behind it is in reset (Bullhead-RTE release 1.1 engineering change). ``rst_n`` then reaches only ``reset_active``. Once ``rst_n`` is low, every gate opens at the second edge, and the least reset length of 16 cycles leaves room for the deepest gated register group. The ``axi_clk`` gate is the exception: its enable is the registered ``axi_phase`` alone (``scan_en`` at its test pin), so ``axi_clk`` keeps its 2 ns period through a core reset, and the integrator keeps ``axi_phase`` toggling through ``s_axi_aresetn``. The ``axi_phase`` register has no reset.
 
-Clock gating has two levels. Unit gates sit at the first level below the root: each lane, the coefficient table, the distortion unit and the residual path (intake and banks). A unit gate's enable is the unit's registered busy state, the request that wakes it, and ``reset_active``; it closes when the unit is idle, which is what brings parked power under 15% of full load. Register-group gates, inferred by synthesis from register enables, sit below them. Every gate takes ``scan_en`` as its test enable.
+Clock gating has two levels. Unit gates sit at the first level below the root: each lane, the coefficient table, the distortion unit and the residual path (intake and banks). A unit gate's enable is the unit's registered busy state, the request that wakes it, and ``reset_active``; it closes when the unit is idle, which is what brings parked power under 15% of full load. Register-group gates, inferred by synthesis from register enables, sit below them. From release 4.0 each macro's clock also passes an access gate inside its wrapper, enabled by the macro's own enable (a bank's chip enable, a transpose buffer's read and write enables for its two clock pins), so that a macro is clocked only in cycles in which it is read or written (Bullhead-RTE release 4.0 power recovery plan). Every gate takes ``scan_en`` as its test enable.
 
 Scan
 ----

@@ -272,6 +272,18 @@ south edge.
      - 0
      - 320.5
      - 14,595
+   * - `Release 4.0`_
+     - the thrice-patched RTL (access gates in the macro wrappers)
+     - laid out anew in 3.0's outline and pins, GDS, sign-off
+     - 36.8
+     - 43.4
+     - 0
+     - 9.1
+     - 8.7
+     - 14,394 tracks at the first route (3.0: 11,349)
+     - 0
+     - 315.7
+     - 14,207
 
 .. include:: 01_bring_up.rst
 .. include:: 02_first_rtl.rst
@@ -289,3 +301,4 @@ south edge.
 .. include:: 14_compact_floorplan.rst
 .. include:: 15_release_3_0.rst
 .. include:: 16_release_3_1.rst
+.. include:: 17_release_4_0.rst

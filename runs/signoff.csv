@@ -104,3 +104,26 @@ bullhead_rte_compact-eco,setup_slack_ns,0.049286
 bullhead_rte_compact-eco,synth_cells,56475
 bullhead_rte_compact-eco,timed_endpoints,53692
 bullhead_rte_compact-eco,wire_length_um,397721
+bullhead_rte_compact-lp,bench_busy_end_ns,6332.5
+bullhead_rte_compact-lp,bench_busy_start_ns,1350.5
+bullhead_rte_compact-lp,bench_inverse_4x4_latency,20
+bullhead_rte_compact-lp,bench_lane_cycles_8x8,64
+bullhead_rte_compact-lp,bench_mac_columns,16
+bullhead_rte_compact-lp,bench_parked_end_ns,14766
+bullhead_rte_compact-lp,bench_parked_start_ns,9766
+bullhead_rte_compact-lp,bench_workload_4x4_latency,20
+bullhead_rte_compact-lp,cell_area_um2,10275.4
+bullhead_rte_compact-lp,cell_power_mw,27.7334
+bullhead_rte_compact-lp,core_area_um2,20865.9
+bullhead_rte_compact-lp,die_area_um2,21498.6
+bullhead_rte_compact-lp,excepted_endpoints,0
+bullhead_rte_compact-lp,exceptions,2
+bullhead_rte_compact-lp,hold_slack_ns,0.008733
+bullhead_rte_compact-lp,lane_cycles_8x8_scaled,64
+bullhead_rte_compact-lp,period_ns,1
+bullhead_rte_compact-lp,power_less_addons_mw,34.9042
+bullhead_rte_compact-lp,power_mw,55.9042
+bullhead_rte_compact-lp,setup_slack_ns,0.043425
+bullhead_rte_compact-lp,synth_cells,56348
+bullhead_rte_compact-lp,timed_endpoints,53716
+bullhead_rte_compact-lp,wire_length_um,407396

@@ -1,6 +1,6 @@
 # Bullhead-RTE
 
-Bullhead-RTE is the residual tiling and transform engine of a VVC/AVS3 transcoder, one of two engines in each of its eight encoder cores. It takes a CU of up to 32x32 with a 64-bit descriptor, tiles it into transform regions (ISP, SBT or the AVS3 derived tree), runs the forward transform towards the quantizer and the inverse transform on the dequantized result, and returns the reconstructed residual and a rate-distortion cost for every region. Each of its two lanes has 16 MAC columns fed by a broadcast coefficient table that covers DCT-II, DST-VII and DCT-VIII at 4 to 32 points in both standards. The block is hardened flat in ASAP7 at 1.0 GHz, with 58,621 synthesized cells (66,871 placed) and eight SRAM macros. Release 1.1 is a functional change made on the routed database of release 1.0, release 2.0 is a 1.2 GHz grade of release 1.1's function, laid out anew in the same outline and pins, release 3.0 is release 1.1's function at 1.0 GHz in a compact 1.25:1 outline 12% smaller, the first layout with spare cells for metal-only changes, and release 3.1 is a metal-only change of 3.0 that adds `CONTROL.HALT_ON_ERROR` and register map version 2 with 22 of those spare cells.
+Bullhead-RTE is the residual tiling and transform engine of a VVC/AVS3 transcoder, one of two engines in each of its eight encoder cores. It takes a CU of up to 32x32 with a 64-bit descriptor, tiles it into transform regions (ISP, SBT or the AVS3 derived tree), runs the forward transform towards the quantizer and the inverse transform on the dequantized result, and returns the reconstructed residual and a rate-distortion cost for every region. Each of its two lanes has 16 MAC columns fed by a broadcast coefficient table that covers DCT-II, DST-VII and DCT-VIII at 4 to 32 points in both standards. The block is hardened flat in ASAP7 at 1.0 GHz, with 58,621 synthesized cells (66,871 placed) and eight SRAM macros. Release 1.1 is a functional change made on the routed database of release 1.0, release 2.0 is a 1.2 GHz grade of release 1.1's function, laid out anew in the same outline and pins, release 3.0 is release 1.1's function at 1.0 GHz in a compact 1.25:1 outline 12% smaller, the first layout with spare cells for metal-only changes, release 3.1 is a metal-only change of 3.0 that adds `CONTROL.HALT_ON_ERROR` and register map version 2 with 22 of those spare cells, and release 4.0 is 3.1's function laid out anew in 3.0's outline and pins with 11% less standard-cell power and 77% less macro power on the sustained workload.
 
 ![Routed layout](runs/routed.png)
 
@@ -8,7 +8,7 @@ The picture is of the 1.0 layout; release 1.1 adds 57 cells to it and moves none
 
 ## Targets
 
-This table gives releases 1.0 and 1.1 at 1.0 GHz, and releases 2.0, 3.0 and 3.1 have tables of their own below. Release 1.0 is the release run of commit `59d9105` ([runs/11_release.rst](runs/11_release.rst)). Release 1.1 is the release run of commit `301e88a`, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, which rebuilt and signed off both releases and gave SIGNOFF PASS for each under the release bars ([runs/12_release_1_1.rst](runs/12_release_1_1.rst)); where its figure equals 1.0's, one figure is given. The project's own checks, the floorplan check and the checks of the hand-off views ran on both layouts and passed. The release runs of 2.0, 3.0 and 3.1 signed both off again, with the same verdicts.
+This table gives releases 1.0 and 1.1 at 1.0 GHz, and releases 2.0, 3.0, 3.1 and 4.0 have tables of their own below. Release 1.0 is the release run of commit `59d9105` ([runs/11_release.rst](runs/11_release.rst)). Release 1.1 is the release run of commit `301e88a`, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, which rebuilt and signed off both releases and gave SIGNOFF PASS for each under the release bars ([runs/12_release_1_1.rst](runs/12_release_1_1.rst)); where its figure equals 1.0's, one figure is given. The project's own checks, the floorplan check and the checks of the hand-off views ran on both layouts and passed. The release runs of 2.0, 3.0 and 3.1 signed both off again, with the same verdicts.
 
 | target | limit | measured | measured by |
 |---|---|---|---|
@@ -30,6 +30,66 @@ This table gives releases 1.0 and 1.1 at 1.0 GHz, and releases 2.0, 3.0 and 3.1 
 | mutants | 26 of 30 and 14 of 20 | 1.0: 29 of 30 and 19 of 20 by the top-level bench, 30 of 30 with the gate bench; 1.1: 29 of 30 and 19 of 20, the same survivor (the patch does not touch the lanes) | sign-off `mutants` |
 | scan | 16 chains, lengths within one | 16 chains of 772 flops (1.1: one chain of 773), shifted end to end | own check `scan-shift` |
 | hand-off views | equal to the views just built | LEF and three Liberty models equal; models within 0.6 ps of the flat block at every port group, for each release | sign-off `rebuilt`, `make check-views`, `make check-lef` (1.1: `make eco-check-views`, `make eco-check-lef`) |
+
+## Release 4.0, power recovery
+
+Release 4.0 is release 3.1's function at 1.0 GHz in 3.0's outline and pins, laid out anew with the power that did no work taken out at its causes. It is a drop-in for 3.1: the same pins and pin order (LEF pins equal to 3.0's), the same register map (`ID` 0x52544502), and in `func` the same value at every defined output in every cycle as the twice-patched RTL, which an own lockstep check shows on every run of the locked bench. The breakdown of 3.1's power, the causes, the fixes and their review are in `doc/low_power.rst` and `doc/design_review.rst`, and the run is [runs/17_release_4_0.rst](runs/17_release_4_0.rst). The RTL change is `eco/rtl_4_0.patch`, applied after release 1.1's and 3.1's patches: each macro's clock is gated inside its wrapper by its own enable (F2). The layout is built by `make lp-TARGET` into `build/compact_lp` from 3.0's stage scripts and floorplan, with 4.0's own settings and stages in `flow/lp`: the roots of the gated clock nets sized to their load (F1), register-group gates that drive their nearby registers without a cluster buffer (F3), every pin placed from the 3.0 abstract, the macros' access gates hung on their unit's branches, and extracted parasitics read before the constraints.
+
+![Routed layout of release 4.0](runs/routed_lp.png)
+
+The picture is of the 4.0 layout as cell density in 2 um bins, in the same floorplan as 3.0.
+
+Release 4.0 is built by commit `RELEASE_COMMIT`. Until its release run has been made, the sign-off figures below are from the sign-off run of `bullhead_rte_compact-lp` on the layout that commit `cba80e1` builds (SIGNOFF PASS, 29 checks passed, without the release bars, so its planted faults were not run), and the own figures from the own checks on the same layout; runs/17_release_4_0.rst has both. The figures of 3.1 are from its release run of `d85f29b`.
+
+| target | limit | 4.0 | 3.1 | measured by |
+|---|---|---|---|---|
+| standard cells, busy window of the workload, typical corner | at most 28.52 mW (90% of 3.1) | 28.053 mW | 31.691 mW | own check `idle-power` |
+| macros' Liberty power, same window | at most 31.471 mW | 7.105 mW | 31.471 mW | own check `idle-power` |
+| each macro's reads and writes on the workload | at most 3.1's | 3.1's counts (1,248 reads and 620 to 624 writes a buffer, 916 to 953 accesses a bank) | | own check `gate-activity`, power tables |
+| sign-off power less the macros' add-ons | below 62.92 mW | 34.90 mW (55.90 - 21.00) | 69.32 - 6.40 = 62.92 mW | goal `power_less_addons_mw` |
+| standard cells as sign-off reads them | at most 28.25 mW (90% of 3.1's 31.38 mW) | 27.73 mW | 31.38 mW | goal `cell_power_mw` |
+| core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | +43.4 ps | +49.3 ps | sign-off `slack` |
+| hold at FF (and SS, TT) | no negative slack | +8.7 ps at FF, +16.8 ps at TT, +26.3 ps at SS | +2.8 ps at FF, +10.6 ps at TT, +21.1 ps at SS | sign-off `slack` |
+| `shift` mode at 100 MHz | no negative slack | +5.46 ns setup, +8.7 ps hold | +5.50 ns, +3.2 ps | sign-off `slack` |
+| insertion delay | at most 350 ps | 285.1 ps mean, 315.7 ps worst at flops | 302.2, 320.5 ps | own check `insertion-delay` |
+| SLVT share | at most 28% of cells | 0% | 0% | own check `slvt-share` |
+| standard-cell idle power | at most 15% of full load | 5.3% (1.491 mW parked) | 5.1% | own check `idle-power` |
+| static IR drop, banks at 4 mW, buffers at 3 mW | at most 3% per rail | 1.71% on VDD | 2.09% | sign-off `ir` |
+| 8x8 throughput and 4x4 latency | 64 and 20 cycles | 64, 20 and 20 | 64, 20 and 20 | goals |
+| outline | at most 21,500 um2 | 21,499 um2, 3.0's | the same | goal `die_area_um2` |
+| utilization | at most 70% after detailed placement (own bound) | 67.6%; 68.6% in the final layout | 67.6%; 69.9% | own check `utilization` |
+| DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | 0 violations, LVS clean | sign-off `drc`, `lvs` |
+| scan | 16 chains, lengths within one | 772 and 773 flops, shifted end to end | 772 and 773 | own check `scan-shift` |
+| spare cells | 80 groups with 3.0's mix and spread, all unused | 80 groups, 960 cells | the same | floorplan check |
+| equivalence | the thrice-patched RTL | sign-off `equiv` and `rtl` pass; own proofs of the placed and final netlists pass | | sign-off, `make lp-equivalence lp-final-equivalence` |
+| drop-in | every defined output in every cycle as 3.1 | 12 of 12 bench runs equal (4.6 million output values); a one-cycle delay of `cost_valid` is caught | | `make lp-lockstep lp-lockstep-faults` |
+| coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% and 99.8%; 30 of 30 and 19 of 20 | 100% and 99.8%; 29 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
+| hand-off views | equal to the views just built | LEF (3.0's pins) and three models equal; models within 0.3 ps of the flat block | within 0.5 ps | sign-off `rebuilt`, `make lp-check-views`, `make lp-check-lef` |
+
+Standard-cell power by class in the busy window (mW; `make compact-eco-power-tables` and `make lp-power-tables`):
+
+| class | 3.1 | 4.0 |
+|---|---|---|
+| clock tree buffers | 8.035 | 3.306 |
+| clock gates | 1.279 | 2.264 |
+| register clock pins | 5.149 | 5.118 |
+| register internal | 3.504 | 3.494 |
+| register output nets | 1.774 | 1.764 |
+| combinational logic | 11.739 | 11.849 |
+| hold buffers | 0.100 | 0.153 |
+| spare cells | 0.091 | 0.091 |
+| leakage | 0.020 | 0.015 |
+| total | 31.691 | 28.053 |
+
+What differs from 3.1 for the chip is in the integration notes: the timing models, the hold that the chip must give at the `desc` inputs, the insertion delay and the models' power.
+
+Known limitations of 4.0, beside those of 3.1:
+
+- No own proof holds the thrice-patched RTL to the twice-patched RTL. The change keeps every register's value, but the equivalence checker compares the macros at their pins, where the gated clock differs by design, and its reference must be a netlist on one side while synthesis refuses the macro model's 16,384-bit memory. The lockstep check, the locked bench and sign-off's `equiv` and `rtl` against the thrice-patched RTL stand in.
+- The flow's input-delay reference on the routed database, with the parasitics read first, is a register whose early arrival at FF lies 1.2 ps from that of sign-off's reference, not within 1 ps, and the flow reads +18.6 ps of hold at the `desc` inputs where sign-off's constraints, read at FF in the timer alone, give +35.5 ps. The integration notes take the smaller figure.
+- The gate activity check and the lockstep check run on the RTL; the netlists are held to it by the equivalence proofs and by sign-off's gate simulation of the locked bench.
+- 841 of the 1,101 register-group gates drive their registers without a cluster buffer, so 2,424 hold buffers stand where 3.1 has 2,062; they draw 0.153 mW.
+- The release was built at 8 threads only, and DRC runs on sign-off's sample of windows.
 
 ## Release 3.1, halt on error by a metal-only change
 
@@ -227,7 +287,7 @@ The reference model is `model/rte_model_pkg.sv`, a SystemVerilog package. `tile`
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's check and the unit tests in the simulator, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow from synthesis through placement with scan stitched, placed timing, the floorplan check, the equivalence proof of the placed netlist and sign-off's early checks on the placed DEF. It also proves the scaling register's hold property (`make test-formal`). For the 1.2 GHz grade CI runs sign-off's function checks at 0.833 ns, the grade's flow through placement with the same checks, the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks. For the compact derivative CI runs its flow through placement with the same strict checks (placed timing and the derivative's floorplan check), the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks on its placed DEF. `make signoff` rebuilds every stage to GDS and the hand-off views of release 1.0, the change of release 1.1, the 1.2 GHz grade, the compact derivative and the metal-only change of release 3.1, runs the whole sign-off of the five configurations (`signoff/bullhead_rte.toml`, `signoff/bullhead_rte_eco.toml`, `signoff/bullhead_rte_1200.toml`, `signoff/bullhead_rte_compact.toml` and `signoff/bullhead_rte_compact_eco.toml`), and then the floorplan check, the project's own checks and the checks of the views on each layout, and the equivalence proofs of the 1.1 change, the grade, the derivative and the 3.1 change; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. A sign-off run starts only while the peak memory of the runs under way and its own, as measured in the last release run (`runs/signoff_memory.csv`, renewed by `make signoff-memory`), fit the memory free at the start less 15% of the machine's (`SIGNOFF_KEEP_FREE`), because three runs side by side once left under 1 GB of 47 GB free. It writes its times, each run's measured peak and the peak memory in use to `build/flow/signoff_times.txt` and `build/flow/signoff_memory.csv`. In the release run of 3.1 on 15 cores the whole `make signoff` took 157 minutes: 10 for the flows and views, 123 for the five sign-off runs at four jobs each, two at a time by their measured peaks (16.3 to 19.4 GB each), with at most 33.7 GB of 48 GB in use and at least 14.6 GB free, and 24 for the own checks, view checks and proofs. CI also runs the patched bench of release 1.1 and the twice-patched bench of release 3.1. `make own-checks` runs the project's own checks on the final layout, `make handoff` writes the hand-off views, and `make views` renews the committed ones.
+The test command is `make ci`. It runs the reference model's check and the unit tests in the simulator, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow from synthesis through placement with scan stitched, placed timing, the floorplan check, the equivalence proof of the placed netlist and sign-off's early checks on the placed DEF. It also proves the scaling register's hold property (`make test-formal`). For the 1.2 GHz grade CI runs sign-off's function checks at 0.833 ns, the grade's flow through placement with the same checks, the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks. For the compact derivative CI runs its flow through placement with the same strict checks (placed timing and the derivative's floorplan check), the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks on its placed DEF, and for release 4.0 the same on its flow, the locked bench on the thrice-patched RTL and the lockstep check; on a clean clone of `cba80e1` with an empty HOME, `.ci/run` passed in 19 min 34 s, beside a sign-off run. `make signoff` first compares the routed DEF, final netlist and GDS of every release that it rebuilds with the digests in `runs/release_hashes.txt` (written from a clean build of `c3ec48c` at 8 threads, `make release-hashes`), and fails on a difference, then rebuilds every stage to GDS and the hand-off views of release 1.0, the change of release 1.1, the 1.2 GHz grade, the compact derivative, the metal-only change of release 3.1 and release 4.0, runs the whole sign-off of the six configurations (`signoff/bullhead_rte.toml`, `signoff/bullhead_rte_eco.toml`, `signoff/bullhead_rte_1200.toml`, `signoff/bullhead_rte_compact.toml`, `signoff/bullhead_rte_compact_eco.toml` and `signoff/bullhead_rte_compact_lp.toml`), and then the floorplan check, the project's own checks and the checks of the views on each layout, the equivalence proofs of the 1.1 change, the grade, the derivative, the 3.1 change and 4.0's placed and final netlists, the power tables of 3.1 and 4.0 and 4.0's lockstep and gate activity checks; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. A sign-off run starts only while the peak memory of the runs under way and its own, as measured in the last release run (`runs/signoff_memory.csv`, renewed by `make signoff-memory`), fit the memory free at the start less 15% of the machine's (`SIGNOFF_KEEP_FREE`), because three runs side by side once left under 1 GB of 47 GB free. It writes its times, each run's measured peak and the peak memory in use to `build/flow/signoff_times.txt` and `build/flow/signoff_memory.csv`. In the release run of 3.1 on 15 cores the whole `make signoff` took 157 minutes: 10 for the flows and views, 123 for the five sign-off runs at four jobs each, two at a time by their measured peaks (16.3 to 19.4 GB each), with at most 33.7 GB of 48 GB in use and at least 14.6 GB free, and 24 for the own checks, view checks and proofs. CI also runs the patched bench of release 1.1 and the twice-patched bench of release 3.1. `make own-checks` runs the project's own checks on the final layout, `make handoff` writes the hand-off views, and `make views` renews the committed ones.
 
 Needed on the machine:
 
@@ -251,6 +311,6 @@ Stage outputs go to `build/`, which is never committed.
 | `scripts/`, `checks/` | the floorplan check, the layout helpers and the project's own sign-off checks |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `runs/` | the run table, the run records and the layout pictures |
-| `views/` | the committed hand-off views: LEF abstract and timing models of 1.0, generated by `make views`, of 1.1 in `views/1.1`, generated by `make eco-views`, of 2.0 in `views/2.0`, generated by `make grade-views`, of 3.0 in `views/3.0`, generated by `make compact-views`, and of 3.1 in `views/3.1`, generated by `make compact-eco-views` |
-| `eco/` | the patches of release 1.1 to the RTL and the testbench, and those of release 3.1 applied after them |
+| `views/` | the committed hand-off views: LEF abstract and timing models of 1.0, generated by `make views`, of 1.1 in `views/1.1`, generated by `make eco-views`, of 2.0 in `views/2.0`, generated by `make grade-views`, of 3.0 in `views/3.0`, generated by `make compact-views`, of 3.1 in `views/3.1`, generated by `make compact-eco-views`, and of 4.0 in `views/4.0`, generated by `make lp-views` |
+| `eco/` | the patches of release 1.1 to the RTL and the testbench, those of release 3.1 applied after them, and the RTL patch of release 4.0 applied after both |
 | `tools/` | everything that names a tool: make include, synthesis script, hooks, versions |
