@@ -39,7 +39,7 @@ Release 4.0 is release 3.1's function at 1.0 GHz in 3.0's outline and pins, laid
 
 The picture is of the 4.0 layout as cell density in 2 um bins, in the same floorplan as 3.0.
 
-Release 4.0 is built by commit `RELEASE_COMMIT`. Until its release run has been made, the sign-off figures below are from the sign-off run of `bullhead_rte_compact-lp` on the layout that commit `cba80e1` builds (SIGNOFF PASS, 29 checks passed, without the release bars, so its planted faults were not run), and the own figures from the own checks on the same layout; runs/17_release_4_0.rst has both. The figures of 3.1 are from its release run of `d85f29b`.
+Release 4.0 is commit `71aa7ee`, whose release run (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout beside the lock) is under way. Until it has ended, the sign-off figures below are from the sign-off run of `bullhead_rte_compact-lp` on the layout that commit `cba80e1` builds (SIGNOFF PASS, 29 checks passed, without the release bars, so its planted faults were not run), and the own figures from the own checks on the same layout; runs/17_release_4_0.rst has both. The figures of 3.1 are from its release run of `d85f29b`.
 
 | target | limit | 4.0 | 3.1 | measured by |
 |---|---|---|---|---|
