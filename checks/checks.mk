@@ -157,6 +157,15 @@ gate_activity = rm -rf $(2) && mkdir -p $(2) \
 check-gate-activity:
 	$(call own_check,gate_activity,$(call gate_activity,$(RTL),$(CHECKS_OUT)/gate_activity))
 
+# the tables against a power list that lacks one instance
+power-tables-faults:
+	@rm -rf $(FAULTS_OUT)/power_tables && mkdir -p $(FAULTS_OUT)/power_tables
+	@head -n -1 $(CHECKS_OUT)/power_tables/instances.txt > $(FAULTS_OUT)/power_tables/instances.txt
+	$(call own_fault,short_power_list,FAIL no clock-pin power for register,\
+	  $(CHECK_PYTHON) checks/power_tables.py --netlist $(POWER_NETLIST) --instances $(FAULTS_OUT)/power_tables/instances.txt \
+	    --saif $(CHECKS_OUT)/idle_power/busy_pins.saif --title fault --output $(FAULTS_OUT)/power_tables/tables.rst \
+	    --csv $(FAULTS_OUT)/power_tables/tables.csv)
+
 own-checks: check-scan-shift check-reset-state check-utilization check-insertion-delay check-slvt-share check-idle-power
 
 # each planted fault must fail its check with the check's own message
@@ -197,5 +206,5 @@ else
 	@echo "own checks faults: 6 planted, 6 caught"
 endif
 
-.PHONY: power-tables check-gate-activity check-scan-shift check-reset-state check-utilization check-insertion-delay check-slvt-share check-idle-power \
+.PHONY: power-tables power-tables-faults check-gate-activity check-scan-shift check-reset-state check-utilization check-insertion-delay check-slvt-share check-idle-power \
 	own-checks own-checks-faults

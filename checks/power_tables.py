@@ -65,6 +65,9 @@ for line in open(arguments.instances):
 cells, assigns = netlist.read(arguments.netlist)
 if len(cells) != len(power):
     fail(f"{len(cells)} cells in the netlist, {len(power)} in {arguments.instances}")
+for master, name, pins in cells:
+    if master.startswith(("SDF", "DFF", "DHL", "DLL", "fake")) and name not in clock_pin:
+        fail(f"no clock-pin power for register {name}")
 
 OUTPUTS = {"Y", "GCLK", "QN", "Q", "CON", "SN", "H", "L", "rd_out", "rdata_out"}
 MACROS = ("fakeram_256x64", "fakeregfile_128x64")
