@@ -421,25 +421,25 @@ The power recovery plan of release 4.0 (Bullhead-RTE release 4.0 power recovery 
      - high
      - Each step was measured at clock tree repair before the next: smaller gate cells (ICGx1) doubled the gates and raised the power to 32.50 mW and were dropped, BUFx2 and BUFx3 in the tree's list saved nothing and lengthened the tree and were dropped, and F3 is now the register-group gates driving their registers without the cluster buffer, within 20 um and 16 registers, which gave 28.00 mW at clock tree repair with F1 and F2.
      - own check ``idle-power`` on the 4.0 layout; run record Release 4.0
-     - open until the release run
+     - closed: release run of commit ``71aa7ee``
    * - L2
      - The access gate sits in series ahead of the macro's clock buffer, so hanging the gate where 3.0 hung the pin makes the macro pin later by the gate's delay, and the 40 ps lead is no longer known.
      - medium
      - The tree stage chooses each gate's feed by the arrival at the macro pin, gate and buffer included, first with an estimate of their delay and then with the delay seen, and reports each macro's arrival against its target. The unit gate itself is no feed, because a long wire on its output slowed its whole branch by 45 ps.
      - ``cts`` stage report of ``make lp-cts``; sign-off ``slack``
-     - open until the release run
+     - closed: release run of commit ``71aa7ee``
    * - L3
      - Parked power changes little while full load falls, so the idle share rises; the plan gave no parked figure for 4.0.
      - medium
      - The plan gives the limit (parked at most 4.28 mW at a full load of 28.52 mW) and the measured shares at each step.
      - own check ``idle-power`` on the 4.0 layout
-     - open until the release run
+     - closed: release run of commit ``71aa7ee``
    * - L4
      - F2's saving on a transpose buffer counted one of its two clock pins, so the macros save about 25 mW, not 16 mW, and the buffers then fall below the specification's 3 mW and need an IR add-on, which 3.1 did not.
      - low
      - The plan counts both pins, and each type's add-on is set from the Liberty power of its least loaded instance on the 4.0 layout.
      - sign-off ``power``, ``ir``; integration notes
-     - open until the release run
+     - closed: release run of commit ``71aa7ee``
    * - L5
      - The causes table gave 2.2 mW for F1 where its own figures give 2.68 mW; 156 registers, not 44, stand directly behind the five unit gates; the gate count is 1,107.
      - low
@@ -451,4 +451,4 @@ The power recovery plan of release 4.0 (Bullhead-RTE release 4.0 power recovery 
      - low
      - The plan gives the path's slack on the 4.0 layout.
      - sign-off ``slack``; run record Release 4.0
-     - open until the release run
+     - closed: release run of commit ``71aa7ee``

@@ -240,6 +240,23 @@ checks (105 of 105, LEF pins equal to 3.0's), the lockstep check (12 of 12 runs,
 4,575,616 output values) and its planted fault, and the equivalence proofs of
 the placed and final netlists against the thrice-patched RTL all pass.
 
+Release run
+~~~~~~~~~~~
+
+Release 4.0 is commit ``71aa7ee``. ``make signoff SIGNOFF_FLAGS=--release`` on
+a clean checkout beside the lock exited 0 in 190 minutes (flows and views 11,
+sign-off 146, checks and proofs 34). The rebuilt DEF, netlist and GDS of 1.0 to
+3.1 equalled the digests of the clean ``c3ec48c`` build (15 of 15), and the
+changed-DEF fault was caught. Every configuration gave SIGNOFF PASS under the
+release bars; ``bullhead_rte_compact-lp`` passed 31 checks with 8 of 8 planted
+faults caught and 25 of 25 recorded figures matched. The sign-off peaks were
+14,928 MB (4.0), 17,315, 19,260, 16,930, 18,877 and 18,674 MB (1.0 to 3.1), at
+most 31,290 MB in use and 17,040 MB least free; ``runs/signoff_memory.csv``
+holds them. The own checks, view checks (105 on each layout), floorplan
+checks, power tables (31.691 and 28.053 mW), both 4.0 equivalence proofs, the
+lockstep check (12 of 12) with its fault, and the gate activity check (29 of
+29) passed. 4.0's digests were added to ``runs/release_hashes.txt``.
+
 Not checked
 ~~~~~~~~~~~
 

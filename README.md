@@ -39,7 +39,7 @@ Release 4.0 is release 3.1's function at 1.0 GHz in 3.0's outline and pins, laid
 
 The picture is of the 4.0 layout as cell density in 2 um bins, in the same floorplan as 3.0.
 
-Release 4.0 is commit `71aa7ee`, whose release run (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout beside the lock) is under way. Until it has ended, the sign-off figures below are from the sign-off run of `bullhead_rte_compact-lp` on the layout that commit `cba80e1` builds (SIGNOFF PASS, 29 checks passed, without the release bars, so its planted faults were not run), and the own figures from the own checks on the same layout; runs/17_release_4_0.rst has both. The figures of 3.1 are from its release run of `d85f29b`.
+Release 4.0 is commit `71aa7ee`. Its figures are from the release run of that commit, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout beside the lock, which compared the rebuilt DEF, netlist and GDS of 1.0 to 3.1 with the digests of the clean `c3ec48c` build (15 of 15 equal), rebuilt and signed off all six configurations and gave SIGNOFF PASS for each under the release bars (for 4.0: 31 passed, 8 of 8 planted faults caught, 25 of 25 recorded figures matched, the same figures as the first sign-off run of the same layout), and then ran the floorplan checks, own checks, view checks, power tables, equivalence proofs, lockstep and gate activity checks, all of which passed. It took 190 minutes on 15 cores (flows and views 11, the six sign-off runs two at a time 146, checks and proofs 34), with at most 31.3 GB of 48 GB in use and at least 17.0 GB free; the 4.0 sign-off run peaked at 14.9 GB. The 4.0 digests joined `runs/release_hashes.txt` from this run. The figures of 3.1 are from its release run of `d85f29b`.
 
 | target | limit | 4.0 | 3.1 | measured by |
 |---|---|---|---|---|
@@ -260,7 +260,7 @@ Known limitations:
 
 ## Status
 
-Every target of the requirements and every locked goal is met by the release runs of 1.0, 1.1, 2.0, 3.0 and 3.1, and the project's own checks pass on the five layouts. RTL freeze stands at commit `0bfc62c`; releases 1.1, 2.0, 3.0 and 3.1 change it only through `eco/`. The release run of 2.0 rebuilt the 1.0 database bit for bit: its DEF, routed netlist and synthesized netlist equal those of the build of commit `d65b4d5`, made before the grade's work. The release run of 3.0 rebuilt the 1.0 and 2.0 databases bit for bit: their DEF, routed and synthesized netlists and GDS, and the grade's placed DEF, equal those built on the same machine from commit `b44620f`, made before the derivative's work.
+Every target of the requirements and every locked goal is met by the release runs of 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0, and the project's own checks pass on the six layouts. The release run of 4.0 rebuilt 1.0 to 3.1 byte for byte against the digests of a clean build of `c3ec48c`. RTL freeze stands at commit `0bfc62c`; releases 1.1, 2.0, 3.0 and 3.1 change it only through `eco/`. The release run of 2.0 rebuilt the 1.0 database bit for bit: its DEF, routed netlist and synthesized netlist equal those of the build of commit `d65b4d5`, made before the grade's work. The release run of 3.0 rebuilt the 1.0 and 2.0 databases bit for bit: their DEF, routed and synthesized netlists and GDS, and the grade's placed DEF, equal those built on the same machine from commit `b44620f`, made before the derivative's work.
 
 Closed:
 
@@ -277,9 +277,10 @@ Closed:
 - release 1.1: the functional ECO, its sign-off against the 1.0 layout, its views and its equivalence proofs;
 - release 2.0, the 1.2 GHz grade: its plan and review, constraints, settings and build, its sign-off under the release bars, the project's own checks on its layout, its views and the equivalence proof of its placed netlist;
 - release 3.0, the compact derivative: its plan and review, outline, pin plan, floorplan, spare cells, settings and build, its sign-off under the release bars, the project's own checks and the floorplan check on its layout (each planted as a fault), its views and the equivalence proof of its placed netlist;
-- release 3.1: `HALT_ON_ERROR` and register map version 2 in the interface, the RTL and bench patches, the metal-only change on 22 spare cells in M1 to M4, its plan and review, its sign-off with the `[frozen]` table under the release bars, the own checks and the floorplan check on its layout, its views and both equivalence proofs.
+- release 3.1: `HALT_ON_ERROR` and register map version 2 in the interface, the RTL and bench patches, the metal-only change on 22 spare cells in M1 to M4, its plan and review, its sign-off with the `[frozen]` table under the release bars, the own checks and the floorplan check on its layout, its views and both equivalence proofs;
+- release 4.0: the power breakdown of 3.1, the plan and its review, the RTL patch, the layout, its sign-off under the release bars, the own checks with the lockstep and gate activity checks, its views, the equivalence proofs of its placed and final netlists and the rebuild digests.
 
-Open: the known limitations above, and the items open in release 1.1, which hold for 2.0, 3.0 and 3.1 as well.
+Open: the known limitations above, and the items open in release 1.1, which hold for 2.0, 3.0, 3.1 and 4.0 as well.
 
 ## Reference model
 
@@ -287,7 +288,7 @@ The reference model is `model/rte_model_pkg.sv`, a SystemVerilog package. `tile`
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's check and the unit tests in the simulator, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow from synthesis through placement with scan stitched, placed timing, the floorplan check, the equivalence proof of the placed netlist and sign-off's early checks on the placed DEF. It also proves the scaling register's hold property (`make test-formal`). For the 1.2 GHz grade CI runs sign-off's function checks at 0.833 ns, the grade's flow through placement with the same checks, the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks. For the compact derivative CI runs its flow through placement with the same strict checks (placed timing and the derivative's floorplan check), the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks on its placed DEF, and for release 4.0 the same on its flow, the locked bench on the thrice-patched RTL and the lockstep check; on a clean clone of `79ecc4c` with an empty HOME, `.ci/run` passed in 21 min 4 s while the release run of 4.0 was under way, a little over the 20 minutes that CI aims at. `make signoff` first compares the routed DEF, final netlist and GDS of every release that it rebuilds with the digests in `runs/release_hashes.txt` (written from a clean build of `c3ec48c` at 8 threads, `make release-hashes`), and fails on a difference, then rebuilds every stage to GDS and the hand-off views of release 1.0, the change of release 1.1, the 1.2 GHz grade, the compact derivative, the metal-only change of release 3.1 and release 4.0, runs the whole sign-off of the six configurations (`signoff/bullhead_rte.toml`, `signoff/bullhead_rte_eco.toml`, `signoff/bullhead_rte_1200.toml`, `signoff/bullhead_rte_compact.toml`, `signoff/bullhead_rte_compact_eco.toml` and `signoff/bullhead_rte_compact_lp.toml`), and then the floorplan check, the project's own checks and the checks of the views on each layout, the equivalence proofs of the 1.1 change, the grade, the derivative, the 3.1 change and 4.0's placed and final netlists, the power tables of 3.1 and 4.0 and 4.0's lockstep and gate activity checks; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. A sign-off run starts only while the peak memory of the runs under way and its own, as measured in the last release run (`runs/signoff_memory.csv`, renewed by `make signoff-memory`), fit the memory free at the start less 15% of the machine's (`SIGNOFF_KEEP_FREE`), because three runs side by side once left under 1 GB of 47 GB free. It writes its times, each run's measured peak and the peak memory in use to `build/flow/signoff_times.txt` and `build/flow/signoff_memory.csv`. In the release run of 3.1 on 15 cores the whole `make signoff` took 157 minutes: 10 for the flows and views, 123 for the five sign-off runs at four jobs each, two at a time by their measured peaks (16.3 to 19.4 GB each), with at most 33.7 GB of 48 GB in use and at least 14.6 GB free, and 24 for the own checks, view checks and proofs. CI also runs the patched bench of release 1.1 and the twice-patched bench of release 3.1. `make own-checks` runs the project's own checks on the final layout, `make handoff` writes the hand-off views, and `make views` renews the committed ones.
+The test command is `make ci`. It runs the reference model's check and the unit tests in the simulator, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow from synthesis through placement with scan stitched, placed timing, the floorplan check, the equivalence proof of the placed netlist and sign-off's early checks on the placed DEF. It also proves the scaling register's hold property (`make test-formal`). For the 1.2 GHz grade CI runs sign-off's function checks at 0.833 ns, the grade's flow through placement with the same checks, the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks. For the compact derivative CI runs its flow through placement with the same strict checks (placed timing and the derivative's floorplan check), the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks on its placed DEF, and for release 4.0 the same on its flow, the locked bench on the thrice-patched RTL and the lockstep check; on a clean clone of `79ecc4c` with an empty HOME, `.ci/run` passed in 21 min 4 s while the release run of 4.0 was under way, a little over the 20 minutes that CI aims at. `make signoff` first compares the routed DEF, final netlist and GDS of every release that it rebuilds with the digests in `runs/release_hashes.txt` (written from a clean build of `c3ec48c` at 8 threads, `make release-hashes`), and fails on a difference, then rebuilds every stage to GDS and the hand-off views of release 1.0, the change of release 1.1, the 1.2 GHz grade, the compact derivative, the metal-only change of release 3.1 and release 4.0, runs the whole sign-off of the six configurations (`signoff/bullhead_rte.toml`, `signoff/bullhead_rte_eco.toml`, `signoff/bullhead_rte_1200.toml`, `signoff/bullhead_rte_compact.toml`, `signoff/bullhead_rte_compact_eco.toml` and `signoff/bullhead_rte_compact_lp.toml`), and then the floorplan check, the project's own checks and the checks of the views on each layout, the equivalence proofs of the 1.1 change, the grade, the derivative, the 3.1 change and 4.0's placed and final netlists, the power tables of 3.1 and 4.0 and 4.0's lockstep and gate activity checks; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. A sign-off run starts only while the peak memory of the runs under way and its own, as measured in the last release run (`runs/signoff_memory.csv`, renewed by `make signoff-memory`), fit the memory free at the start less 15% of the machine's (`SIGNOFF_KEEP_FREE`), because three runs side by side once left under 1 GB of 47 GB free. It writes its times, each run's measured peak and the peak memory in use to `build/flow/signoff_times.txt` and `build/flow/signoff_memory.csv`. In the release run of 4.0 on 15 cores the whole `make signoff` took 190 minutes: 11 for the flows and views, 146 for the six sign-off runs at four jobs each, two at a time by their measured peaks (14.9 to 19.3 GB each), with at most 31.3 GB of 48 GB in use and at least 17.0 GB free, and 34 for the own checks, view checks, power tables and proofs. CI also runs the patched bench of release 1.1 and the twice-patched bench of release 3.1. `make own-checks` runs the project's own checks on the final layout, `make handoff` writes the hand-off views, and `make views` renews the committed ones.
 
 Needed on the machine:
 
