@@ -243,6 +243,8 @@ Rules for prediction:
 - The beats of one CU come in order, but beats of different CUs may be interleaved in any way. The residual of a later ISP region is normally sent only after prediction has received the reconstruction of the region before it. The block does not require this.
 - Every CU, supported or not, ends with one beat that has ``res_last`` high. For an unsupported CU, prediction may send a single closing beat with ``res_last`` high in place of its residual. The data of that beat is ignored.
 
+Outside a core reset (R2 to F1+1), ``res_ready`` is high whenever no residual beat waits in the intake.
+
 A residual beat whose tag has no CU in the block is dropped and sets ``ERROR.RESIDUAL``. A beat of a supported CU whose ``res_region`` differs from the region that the block expects, or whose ``res_last`` does not match the end of the CU, also sets ``ERROR.RESIDUAL``, and its data is stored at the position that the block's own count gives.
 
 Coefficient stream
@@ -253,7 +255,7 @@ The block sends the coefficients of each region as w*h/16 beats of sixteen coeff
 Dequantized stream
 ------------------
 
-The quantizer returns every region that the block sent, as a whole, in the same order of regions, and may start returning a region before it has taken all of its coefficients. It sends no dequantized beat that the block does not expect (a beat with no region sent and not yet returned is outside this interface). Each region returns with the same beat count and coefficient order. ``dq_tag`` and ``dq_region`` name the region on every beat, ``dq_last`` is high on its last beat, and ``dq_rate`` on that beat is the region's rate estimate R, unsigned. ``dq_rate`` is ignored on other beats. A beat whose tag or region differs from the region that the block expects sets ``ERROR.DQ``; the block processes it as a beat of the expected region.
+The quantizer returns every region that the block sent, as a whole, in the same order of regions, and may start returning a region before it has taken all of its coefficients. A region counts as sent from the edge that takes its first coefficient beat. It sends no dequantized beat that the block does not expect (a beat with no region sent and not yet returned is outside this interface). Each region returns with the same beat count and coefficient order. ``dq_tag`` and ``dq_region`` name the region on every beat, ``dq_last`` is high on its last beat, and ``dq_rate`` on that beat is the region's rate estimate R, unsigned. ``dq_rate`` is ignored on other beats. A beat whose tag or region differs from the region that the block expects sets ``ERROR.DQ``; the block processes it as a beat of the expected region.
 
 The quantizer may hold ``coef_ready`` low for any time, and may make ``coef_ready`` depend on its own dequantized output being taken. The block keeps taking dequantized beats while ``coef_ready`` is low, and keeps sending coefficients while it is not taking dequantized beats.
 
@@ -301,7 +303,7 @@ Prediction offers a descriptor only with a free tag. A descriptor is judged agai
 Unsupported descriptors
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The slot of an unsupported descriptor is allocated like any other. The block queues its error record at once, and drops every residual beat with its tag up to and including the beat with ``res_last``. The tag becomes free as stated above. The error record is not held back by other CUs' regions in the inverse lane, but is queued behind cost records that are already waiting.
+The slot of an unsupported descriptor is allocated like any other. The block queues its error record at once, and drops every residual beat with its tag up to and including the beat with ``res_last``. The tag becomes free as stated above. The error record is not held back by other CUs' regions in the inverse lane, but is queued behind cost records that are already waiting. Against a region whose distortion has started, the order is free.
 
 Ordering and throughput
 -----------------------
@@ -341,7 +343,7 @@ AXI4-Lite clock
 Registers
 ---------
 
-The slave has 32-bit registers at word addresses. It accepts a write (``s_axi_awready`` and ``s_axi_wready`` together) at most two ``axi_clk`` edges after the address and the data are both offered and no write response is waiting, and answers on the B channel in the next cycle. It accepts a read at most two edges after it is offered and no read response is waiting, and answers on the R channel in the next cycle. Reads and writes proceed independently.
+The slave has 32-bit registers at word addresses. It accepts a write (``s_axi_awready`` and ``s_axi_wready`` together) by the second ``axi_clk`` edge that samples the address and the data valid while no write response waits (a response taken at an edge no longer waits at it), and answers on the B channel in the next cycle. It accepts a read by the second ``axi_clk`` edge that samples the address valid while no read response waits (a response taken at an edge no longer waits at it), and answers on the R channel in the next cycle. Reads and writes proceed independently.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +367,7 @@ The slave has 32-bit registers at word addresses. It accepts a write (``s_axi_aw
      - ``STATUS``
      - read only
      - 0
-     - bits 3:0 ``SLOT_BUSY`` (tag busy, or a descriptor with that tag in the descriptor register), bit 4 ``FORWARD_BUSY``, bit 5 ``INVERSE_BUSY``, bit 31 ``CORE_RESET`` (``rst_n`` is low)
+     - bits 3:0 ``SLOT_BUSY`` (tag busy, or a descriptor with that tag in the descriptor register), bit 4 ``FORWARD_BUSY``, bit 5 ``INVERSE_BUSY``, bit 31 ``CORE_RESET`` (``rst_n`` is low). ``FORWARD_BUSY`` (``INVERSE_BUSY``) is 1 while the forward (inverse) lane has a region in progress; the edges at which it rises and falls around a region are free, and both are 0 while the block holds no region.
    * - 0x0C
      - ``ERROR``
      - read, write 1 to clear

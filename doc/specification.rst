@@ -254,7 +254,7 @@ An ISP region's residual depends on the reconstruction of the region before it, 
 Distortion and cost
 -------------------
 
-A region starts in the distortion unit once its last dequantized beat has passed, its first result entry exists and the cost queue has room, which is reserved at the start so that a finished region never waits. For each inverse result entry the distortion unit reads the four original words from the banks and forms the difference of every sample as a 16-bit magnitude. It squares each magnitude from its 8-bit halves (high by high, low by low, and the cross product as two 8 by 4 products) and keeps the region's sum in carry-save form, resolved once at the region's end into the 44-bit D. The rate R of the region arrives with its last dequantized beat by count. The unit forms ``lambda*R`` (24 by 16 bits) from four 24 by 4 products over three stages, adds 128, shifts right by 8, adds D, and queues the record. The cost queue has four entries and drives ``cost_valid`` from a register.
+A region starts in the distortion unit once its last dequantized beat has passed, its first result entry exists and the cost queue has room, which is reserved at the start so that a finished region never waits. For each inverse result entry the distortion unit reads the four original words from the banks and forms the difference of every sample as a 16-bit magnitude. It squares each magnitude from its 8-bit halves (high by high, low by low, and the cross product as two 8 by 4 products) and keeps the region's sum in carry-save form, resolved once at the region's end into the 44-bit D. The rate R of the region arrives with its last dequantized beat by count. The unit forms ``lambda*R`` (24 by 16 bits) from four 24 by 4 products over three stages, adds 128, shifts right by 8, adds D, and queues the record. The cost queue has four entries, its output register among them, and drives ``cost_valid`` from that register.
 
 Clocks, resets and modes
 ------------------------
@@ -296,7 +296,7 @@ Sizes and margins
 
 Throughput. An 8x8 2-D transform is 2 x 8 x 8 x 8 = 1,024 multiply-accumulates, which is 64 cycles at 16 columns. With C columns it is 1,024/C cycles if C divides the rounds evenly. At 12 columns an 8-point round uses only 8 columns (one group), so an 8x8 takes 86 cycles, which scaled by 12/16 is 64.5 and misses 64. At 20 columns two groups of 8 use 16 columns and an 8x8 takes 52 cycles, 65 when scaled. At 12 columns a 4x4 pass also takes two rounds, which puts the last 4x4 sample at cycle 27. Only 16 meets the locked goals.
 
-CU slots. A CU holds its slot from its residual to its last cost record: about 16 cycles of intake, 64 in the forward lane, the quantizer round trip Q, 64 in the inverse lane and about 10 for the cost, so about 154 + Q cycles. To keep both lanes busy on 8x8 CUs a CU must finish every 64 cycles, so the slots needed are (154 + Q)/64, which is 3.4 at the stated Q of 64. Two slots would leave each lane busy about 55% of the time. So the engine has four slots, and the banks are sized to hold four 32x32 CUs (4 x 1,024 samples of 16 bits, 64 KB in all).
+CU slots. A CU holds its slot from its residual to its last cost record: about 16 cycles of intake, 64 in the forward lane, the quantizer round trip Q, 64 in the inverse lane and about 10 for the cost, so about 154 + Q cycles. To keep both lanes busy on 8x8 CUs a CU must finish every 64 cycles, so the slots needed are (154 + Q)/64, which is 3.4 at the stated Q of 64. Two slots would leave each lane busy about 55% of the time. So the engine has four slots, and the banks are sized to hold four 32x32 CUs (4 x 1,024 samples of 16 bits, 64 Kbit (8 KB) in all).
 
 Stage budget. Every flop is an SDFH scan flop. At the slow corner its clock-to-QN is about 125 ps in RVT (94 ps in LVT) and its setup about 37 ps (24 ps). With 30 ps of setup uncertainty and 5% OCV on the logic and on the part of the 350 ps tree that two registers do not share (about 30 ps), a stage has about 735 ps of logic with RVT flops and 778 ps with LVT flops. Synthesis chooses LVT or RVT for each flop by its slack, and SLVT is not used. A MAC column's multiply stage (a radix-4 Booth array of four partial products and a 4:2 compressor) and its accumulate stage (a carry-save add of 29 bits) each fit one stage, and the carry-propagate add is placed in the scaling stage with the shift and clip.
 

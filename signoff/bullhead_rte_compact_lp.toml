@@ -63,7 +63,9 @@ reason = "every flop is swapped for its scan twin after the floorplan and stitch
 [[allow]]
 what = "unread_input"
 names = ["desc_data[42]", "desc_data[43]", "desc_data[44]", "desc_data[45]", "desc_data[46]", "desc_data[47]",
-         "desc_data[48]", "desc_data[49]", "desc_data[5*]", "desc_data[6*]"]
+         "desc_data[48]", "desc_data[49]", "desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]",
+         "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]",
+         "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
 reason = "descriptor bits 63:42 are reserved and ignored (Bullhead-RTE interface, CU descriptor)"
 
 [[allow]]
@@ -74,12 +76,17 @@ reason = "registers are at word addresses, and address bits 1:0 are ignored (Bul
 [[allow]]
 what = "unread_input"
 names = ["s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]",
-         "s_axi_wdata[1*]", "s_axi_wdata[2*]", "s_axi_wdata[3*]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
-reason = "the only writable bits are CONTROL bit 0 and ERROR bits 3:0, so write data above bit 3 and the strobes of bytes 1 to 3 change nothing (Bullhead-RTE interface, Registers)"
+         "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]",
+         "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+         "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+         "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]",
+         "s_axi_wstrb[3]"]
+reason = "the only writable bits are CONTROL bits 1:0 and ERROR bits 3:0, so write data above bit 3 and the strobes of bytes 1 to 3 change nothing (Bullhead-RTE interface, Registers)"
 
 [[allow]]
 what = "constant_output"
-names = ["cost_data[54]", "cost_data[55]", "cost_data[56]", "cost_data[57]", "cost_data[58]", "cost_data[59]", "cost_data[6*]"]
+names = ["cost_data[54]", "cost_data[55]", "cost_data[56]", "cost_data[57]", "cost_data[58]", "cost_data[59]",
+         "cost_data[60]", "cost_data[61]", "cost_data[62]", "cost_data[63]"]
 reason = "cost record bits 63:54 are zero (Bullhead-RTE interface, Cost records)"
 
 # hand-off views of release 4.0
