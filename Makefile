@@ -21,9 +21,12 @@ comma := ,
 # reads the derivative's settings after 1.0's, or its own script where it has
 # one. The grade has its own constraints; the compact derivative keeps 1.0's.
 GRADE ?=
-DERIVATIVE := $(if $(filter 1200,$(GRADE)),grade,$(if $(filter lp,$(GRADE)),compact_lp,$(GRADE)))
-RELEASE := $(if $(filter 1200,$(GRADE)),2.0,$(if $(filter compact,$(GRADE)),3.0,$(if $(filter lp,$(GRADE)),4.0)))
-CONSTRAINTS_DIR := constraints$(if $(filter 1200,$(GRADE)),/$(GRADE))
+# release 4.1 is built by the same make as 4.0, with LP_RELEASE=4.1
+LP_RELEASE ?= 4.0
+LP41 := $(and $(filter lp,$(GRADE)),$(filter 4.1,$(LP_RELEASE)))
+DERIVATIVE := $(if $(filter 1200,$(GRADE)),grade,$(if $(filter lp,$(GRADE)),compact_lp$(if $(LP41),41),$(GRADE)))
+RELEASE := $(if $(filter 1200,$(GRADE)),2.0,$(if $(filter compact,$(GRADE)),3.0,$(if $(filter lp,$(GRADE)),$(LP_RELEASE))))
+CONSTRAINTS_DIR := constraints$(if $(filter 1200,$(GRADE)),/$(GRADE))$(if $(LP41),/4.1)
 ifneq ($(GRADE),)
 ECO_BUILD ?= $(patsubst %/$(DERIVATIVE),%/eco,$(BUILD))
 BASE_BUILD ?= $(patsubst %/$(DERIVATIVE),%/flow,$(BUILD))
@@ -32,7 +35,7 @@ export FLOW_CONSTRAINTS := $(CONSTRAINTS_DIR)
 export FLOW_RTL := $(GRADE_RTL)
 SYNTH_SCRIPT := tools/synth_$(GRADE).tcl
 endif
-SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(GRADE),_$(if $(filter lp,$(GRADE)),compact_)$(GRADE)).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(GRADE),_$(if $(filter lp,$(GRADE)),compact_)$(GRADE)$(if $(LP41),41)).toml
 SIGNOFF_VARS := $(if $(GRADE),-D build=$(BASE_BUILD) -D eco=$(ECO_BUILD) -D $(DERIVATIVE)=$(BUILD))
 ifeq ($(GRADE),1200)
 DESIGN_JSON := $(BUILD)/design.json
@@ -50,6 +53,10 @@ LOCKSTEP_NEW := $(BUILD)/rtl
 LOCKSTEP_TB := $(COMPACT_ECO_BUILD)/tb
 LOCKSTEP_OUT := build/checks/$(notdir $(BUILD))/lockstep
 SIGNOFF_VARS += -D compact=$(COMPACT_BUILD) -D compact_eco=$(COMPACT_ECO_BUILD)
+endif
+ifneq ($(LP41),)
+LOCKSTEP_REF := $(LP_BUILD)/rtl
+SIGNOFF_VARS += -D compact_lp=$(LP_BUILD)
 endif
 pnr = $(if $(GRADE),FLOW_STAGE=$(1) $(PNR) flow/$(GRADE)/stage.tcl,$(PNR) $(1))
 view = $(if $(GRADE),FLOW_STAGE=$(1) $(OPENROAD_VIEW) flow/$(GRADE)/stage.tcl,$(OPENROAD_VIEW) $(1))
@@ -187,7 +194,7 @@ ifeq ($(GRADE),1200)
 endif
 ifeq ($(GRADE),lp)
 	cmp <(sed -n '/^  PIN /,/^  END /p' views/3.0/$(DESIGN).lef) <(sed -n '/^  PIN /,/^  END /p' $(VIEWS)/$(DESIGN).lef) \
-	  && echo "the pins and supply shapes of the abstract of 4.0 are those of 3.0"
+	  && echo "the pins and supply shapes of the abstract of $(RELEASE) are those of 3.0"
 endif
 
 # each planted fault must fail its check with the check's own message
@@ -383,10 +390,21 @@ signoff_run_3_1 = signoff run signoff/$(DESIGN)_compact_eco.toml -D build=$(BUIL
   -D compact_eco=$(COMPACT_ECO_BUILD)
 signoff_run_4_0 = signoff run signoff/$(DESIGN)_compact_lp.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -D compact=$(COMPACT_BUILD) \
   -D compact_eco=$(COMPACT_ECO_BUILD) -D compact_lp=$(LP_BUILD)
-SIGNOFF_RELEASES := 4_0 1_0 1_1 2_0 3_0 3_1
+signoff_run_4_1 = signoff run signoff/$(DESIGN)_compact_lp41.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -D compact=$(COMPACT_BUILD) \
+  -D compact_eco=$(COMPACT_ECO_BUILD) -D compact_lp=$(LP_BUILD) -D compact_lp41=$(LP41_BUILD)
+SIGNOFF_RELEASES := 4_1 4_0 1_0 1_1 2_0 3_0 3_1
 
 signoff-run-%:
 	$(signoff_run_$*) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$*.log 2>&1
+
+# sign-off's structure check alone, each configuration in a folder of its own
+signoff-structure-%:
+	@mkdir -p $(BUILD)/signoff_structure
+	@$(signoff_run_$*) -j 4 --only structure --out $(BUILD)/signoff_structure/$* > $(BUILD)/signoff_structure/$*.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/signoff_structure/$*.log; echo "structure of $* failed, see $(BUILD)/signoff_structure/$*.log"; exit 1; }
+	@echo "$*: $$(tail -n 1 $(BUILD)/signoff_structure/$*.log)"
+
+signoff-structure: $(addprefix signoff-structure-,$(SIGNOFF_RELEASES))
 
 # Three sign-off runs side by side left under 1 GB of the machine's 47 GB
 # free, so a run starts only while the measured peaks of the runs under way
@@ -395,12 +413,21 @@ signoff-run-%:
 # $(BUILD)/signoff_memory.csv, and make signoff-memory commits them.
 SIGNOFF_PEAKS := runs/signoff_memory.csv
 SIGNOFF_KEEP_FREE ?= 15
-signoff: handoff eco-handoff grade-handoff compact-handoff compact-eco-rtl compact-eco-synth compact-eco-handoff lp-handoff
+SIGNOFF_BUILDS := handoff eco-handoff grade-handoff compact-handoff compact-eco-rtl compact-eco-synth compact-eco-handoff lp-handoff lp41-handoff
+signoff_runs = python3 scripts/signoff_runs.py --peaks $(SIGNOFF_PEAKS) --keep-free $(SIGNOFF_KEEP_FREE) --output $(BUILD)/signoff_memory.csv \
+  --like 4_1=4_0 --build $(BUILD)
+
+# release 4.1's own checks, views, proofs, lockstep and error-timing bench
+LP41_CHECKS := lp41-check-floorplan lp41-own-checks lp41-check-gate-activity lp41-power-tables lp41-check-views lp41-check-lef \
+  lp41-equivalence lp41-final-equivalence lp41-lockstep lp41-lockstep-faults error-timing error-timing-faults
+lp41_final_utilization = $(MAKE) --no-print-directory BUILD=$(BUILD) lp41-check-utilization UTILIZATION_DEF=$(LP41_BUILD)/final/$(DESIGN).def \
+  UTILIZATION_STAGE="of the final layout, clock tree, hold buffers and spare cells included" CHECKS_OUT=build/checks/compact_lp41_final
+
+signoff: $(SIGNOFF_BUILDS)
 	@status=0; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) check-release-hashes release-hashes-faults || status=1; \
 	started=$$(date +%s); \
-	python3 scripts/signoff_runs.py --peaks $(SIGNOFF_PEAKS) --keep-free $(SIGNOFF_KEEP_FREE) --output $(BUILD)/signoff_memory.csv \
-	  --build $(BUILD) $(SIGNOFF_RELEASES) | tee $(BUILD)/signoff_runs.log || status=1; \
+	$(signoff_runs) $(SIGNOFF_RELEASES) | tee $(BUILD)/signoff_runs.log || status=1; \
 	signed=$$(date +%s); \
 	for release in $(SIGNOFF_RELEASES); do echo "== release $$release"; tail -n 40 $(BUILD)/signoff_$$release.log; done; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) check-floorplan own-checks check-views check-lef || status=1; \
@@ -413,12 +440,28 @@ signoff: handoff eco-handoff grade-handoff compact-handoff compact-eco-rtl compa
 	  lp-check-lef lp-equivalence lp-final-equivalence lp-lockstep lp-lockstep-faults || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) lp-check-utilization UTILIZATION_DEF=$(LP_BUILD)/final/$(DESIGN).def \
 	  UTILIZATION_STAGE="of the final layout, clock tree, hold buffers and spare cells included" CHECKS_OUT=build/checks/compact_lp_final || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) $(LP41_CHECKS) || status=1; \
+	$(lp41_final_utilization) || status=1; \
 	ended=$$(date +%s); \
 	{ echo "flows and views $$(( (started - $(SIGNOFF_START) + 30) / 60 )) min"; \
 	  echo "sign-off runs, with $(SIGNOFF_JOBS) jobs each, $$(( (signed - started + 30) / 60 )) min"; \
 	  echo "own checks, view checks and proofs $$(( (ended - signed + 30) / 60 )) min"; \
 	  echo "in all $$(( (ended - $(SIGNOFF_START) + 30) / 60 )) min"; \
 	  grep '^signoff_runs: ' $(BUILD)/signoff_runs.log; } | tee $(BUILD)/signoff_times.txt; \
+	exit $$status
+
+# release 4.1 alone, on a build of every release: the rebuild digests of 1.0
+# to 4.0, the whole sign-off of 4.1, sign-off's structure check of the other
+# configurations, and 4.1's own checks
+signoff-4.1: $(SIGNOFF_BUILDS)
+	@status=0; started=$$(date +%s); \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) check-release-hashes release-hashes-faults || status=1; \
+	$(signoff_runs) 4_1 | tee $(BUILD)/signoff_runs.log || status=1; \
+	echo "== release 4_1"; tail -n 40 $(BUILD)/signoff_4_1.log; \
+	$(MAKE) --no-print-directory -j 3 BUILD=$(BUILD) $(addprefix signoff-structure-,$(filter-out 4_1,$(SIGNOFF_RELEASES))) || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) $(LP41_CHECKS) || status=1; \
+	$(lp41_final_utilization) || status=1; \
+	echo "in all $$(( ($$(date +%s) - started + 30) / 60 )) min after the flows" | tee $(BUILD)/signoff_times.txt; \
 	exit $$status
 
 # the peaks of the last sign-off runs, as the next make signoff takes them
@@ -473,6 +516,13 @@ stage-power-%:
 # the input delays' reference register and the hold at the desc inputs, as
 # each stage reads its database
 READINGS := cts:ordered.odb:placement route:global.odb:global_routing route:routed.odb:extracted final:$(DESIGN).odb:extracted
+
+# the time that scan_en needs before a clk edge in shift, on the final database
+scan-enable-settling: gds
+	@mkdir -p $(CHECKS_OUT)
+	@SETTLING_DB=$(DESIGN).odb $(call pnr,scripts/scan_enable_settling.tcl) > $(CHECKS_OUT)/scan_enable_settling.log 2>&1 \
+	  || { tail -n 5 $(CHECKS_OUT)/scan_enable_settling.log; exit 1; }
+	@grep '^settling: ' $(CHECKS_OUT)/scan_enable_settling.log || { tail -n 5 $(CHECKS_OUT)/scan_enable_settling.log; exit 1; }
 
 reference-reading:
 	@mkdir -p $(CHECKS_OUT)/reference_reading
@@ -606,6 +656,35 @@ lp-rtl: compact-eco-rtl
 
 lp-%: lp-rtl
 	$(LP_MAKE) $*
+
+# release 4.1: 4.0 with the ERROR bits judged within 64 cycles of their port
+# event and scan_en timed in shift, laid out anew by 4.0's flow from the RTL
+# of 4.0 with eco/rtl_4_1.patch and the constraints in constraints/4.1.
+# make lp41-TARGET runs TARGET of 4.0's make in its own folder.
+LP41_BUILD ?= $(patsubst %/flow,%/compact_lp41,$(BUILD))
+LP41_PATCHES := eco/rtl_4_1.patch
+LP41_MAKE = $(MAKE) --no-print-directory GRADE=lp LP_RELEASE=4.1 BUILD=$(LP41_BUILD) BASE_BUILD=$(BUILD) ECO_BUILD=$(ECO_BUILD) \
+  COMPACT_BUILD=$(COMPACT_BUILD) COMPACT_ECO_BUILD=$(COMPACT_ECO_BUILD) LP_BUILD=$(LP_BUILD)
+
+lp41_rtl_KEY := $(call hash,lp41_rtl $(LP_BUILD) $(LP41_BUILD) $(lp_rtl_KEY),$(LP41_PATCHES))
+$(LP41_BUILD)/stamps/lp41_rtl.$(lp41_rtl_KEY):
+	@mkdir -p $(LP41_BUILD)/stamps && rm -f $(LP41_BUILD)/stamps/lp41_rtl.*
+	@rm -rf $(LP41_BUILD)/rtl $(LP41_BUILD)/tb
+	cp -r $(LP_BUILD)/rtl $(LP_BUILD)/tb $(LP_BUILD)/design.json $(LP41_BUILD)/
+	for patch in $(LP41_PATCHES); do patch -s -p1 -d $(LP41_BUILD) < $$patch; done
+	sed -i -e 's|"$(LP_BUILD)/|"$(LP41_BUILD)/|' $(LP41_BUILD)/design.json
+	@touch $@
+
+lp41-rtl: lp-rtl
+	@$(MAKE) --no-print-directory $(LP41_BUILD)/stamps/lp41_rtl.$(lp41_rtl_KEY)
+
+lp41-%: lp41-rtl
+	$(LP41_MAKE) $*
+
+# the directed bench of the ERROR timing rule, on 4.1 and, as its planted
+# fault, on 4.0
+error-timing: lp41-rtl
+error-timing-faults: lp-rtl
 
 ifeq ($(GRADE),compact)
 METAL_BUILD := $(COMPACT_ECO_BUILD)
@@ -763,18 +842,19 @@ metal-picture: metal-gds
   metal-check-floorplan metal-own-checks metal-power-tables metal-equivalence metal-floorplan-faults metal-floorplan-check metal-picture
 endif
 
-ci: ci-tests ci-flow grade-ci-flow compact-ci-flow lp-ci-flow lp-lockstep
+ci: ci-tests ci-flow grade-ci-flow compact-ci-flow lp41-ci-flow lp41-lockstep error-timing error-timing-faults
 
 include tests/tests.mk
 include checks/checks.mk
 include checks/lockstep.mk
+include tests/error_timing/error_timing.mk
 
 clean-flow:
 	rm -rf $(BUILD)
 
-ECO_PHONY := lp-rtl eco-rtl eco-synth eco-functional eco-gds eco-handoff eco-views eco-check-views eco-check-lef \
+ECO_PHONY := lp-rtl lp41-rtl signoff-structure signoff-4.1 eco-rtl eco-synth eco-functional eco-gds eco-handoff eco-views eco-check-views eco-check-lef \
   eco-check-floorplan eco-own-checks eco-equivalence
 
 .PHONY: $(ECO_PHONY) grade-design grade-baseline class-slack synth floorplan macros pins power scan_swap global_place scan_stitch detail_place place \
 	cts cts_repair global_route detail_route eco final clock route gds handoff views check-views check-lef views-faults power-sources signoff signoff-memory \
-	timing timing_func timing_shift check-floorplan equivalence final-equivalence release-hashes check-release-hashes release-hashes-faults reference-reading early picture picture-routed flow-faults route-faults ci-flow ci clean-flow
+	timing timing_func timing_shift check-floorplan equivalence final-equivalence release-hashes check-release-hashes release-hashes-faults reference-reading scan-enable-settling early picture picture-routed flow-faults route-faults ci-flow ci clean-flow

@@ -10,6 +10,7 @@ parser.add_argument("--peaks", required=True, help="measured peak memory of each
 parser.add_argument("--keep-free", type=float, default=15.0, help="share of the machine's memory kept free, percent")
 parser.add_argument("--output", required=True, help="file for the peaks measured in this run")
 parser.add_argument("--build", required=True)
+parser.add_argument("--like", action="append", default=[], help="NEW=OLD: a release not yet measured takes the peak of OLD")
 parser.add_argument("releases", nargs="+")
 arguments = parser.parse_args()
 
@@ -53,6 +54,11 @@ def process_tree_mb(root):
 
 with open(arguments.peaks) as file:
     known = {row["release"]: int(row["peak_mb"]) for row in csv.DictReader(line for line in file if not line.startswith("#"))}
+for entry in arguments.like:
+    new, old = entry.split("=")
+    if new not in known and old in known:
+        known[new] = known[old]
+        print(f"signoff_runs: {new} has no measured peak and takes that of {old}, {known[old]} MB")
 missing = [release for release in arguments.releases if release not in known]
 if missing:
     print(f"signoff_runs: no measured peak for {' '.join(missing)} in {arguments.peaks}")

@@ -51,9 +51,15 @@ test-compact-eco-function: compact-eco-rtl
 test-lp-function: lp-rtl
 	signoff run signoff/bullhead_rte_compact_lp.toml -j $(THREADS) --only lock,design,bench --out build/signoff_lp_function
 
-ci-tests: test-model test-units test-formal test-function test-eco-function test-grade-function test-compact-eco-function test-lp-function
+# the same for release 4.1, on the RTL of 4.0 with eco/rtl_4_1.patch
+test-lp41-function: lp41-rtl
+	signoff run signoff/bullhead_rte_compact_lp41.toml -j $(THREADS) --only lock,design,bench --out build/signoff_lp41_function
 
-.PHONY: test-model test-units test-formal test-function test-eco-function test-grade-function test-compact-eco-function test-lp-function ci-tests
+ci-tests: test-model test-units test-formal test-function test-eco-function test-grade-function test-compact-eco-function test-lp-function \
+  test-lp41-function
+
+.PHONY: test-model test-units test-formal test-function test-eco-function test-grade-function test-compact-eco-function test-lp-function \
+  test-lp41-function ci-tests
 
 # the compact derivative's floorplan check against faults planted in copies of
 # its placed DEF, each caught by its own line
