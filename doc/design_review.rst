@@ -452,3 +452,85 @@ The power recovery plan of release 4.0 (Bullhead-RTE release 4.0 power recovery 
      - The plan gives the path's slack on the 4.0 layout.
      - sign-off ``slack``; run record Release 4.0
      - closed: release run of commit ``71aa7ee``
+
+Release 4.1 review
+------------------
+
+The plan of release 4.1 (Bullhead-RTE release 4.1 plan) was reviewed while its RTL patch was being written, against the requirements, the specification, the interface and the plan alone. The reviewer worked sequences of regions of different sizes with wrong sideband at region boundaries, a full intake, a beat that arrives before its region is issued and through a core reset, the worst sequence of residual writes, forward reads, distortion reads, held intake and drop beats edge by edge, the halt table, and what becomes timed in shift mode. The residual bound held. K1 to K11 were found; the plan, the interface, the specification and the directed bench were corrected before the layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - K1
+     - The locked bench never makes a residual write wait 16 cycles, so no named check runs the new priority. A VVC 8x32 CU with two vertical ISP parts in tag 0 and a 4x32 CU in tag 1 fill banks 0 and 1 with forward and distortion reads for about 32 cycles, and a write then waits that long.
+     - high
+     - The directed bench has four cases on that traffic (wrong region, free tag, unsupported descriptor, busy tag), each failing unless ``res_ready`` stays low for 16 cycles or more with a beat offered, and each bit must be set within 36 edges. The RTL's ``write_wait_limit`` assertion holds the 17-cycle wait in them.
+     - ``make error-timing`` (``bank_*`` cases: ``res_ready`` low 17 cycles on 4.1 against 32 on 4.0, bits set by +24 at worst)
+     - closed: ``make error-timing`` on commit ``9d38c37``
+   * - K2
+     - A dequantized beat held through ``rst_n`` is taken at F1+2 with the queue empty; compared with a stale entry it could match, and ``ERROR.DQ`` would stay 0.
+     - medium
+     - A beat with no entry at the port pointer sets ``ERROR.DQ`` (plan and specification), with a case after both resets and one through a core reset.
+     - ``make error-timing`` (``dq_unexpected``, ``dq_unexpected_after_reset``)
+     - closed: ``make error-timing`` on commit ``9d38c37``
+   * - K3
+     - The interface gave ``HALT_ON_ERROR`` and register map version 2 to release 3.1 only, so a bench written from it could not test the halt on 4.1.
+     - medium
+     - The interface gives version 2 and the halt to releases 3.1, 4.0 and 4.1.
+     - interface, Registers and Halt on error; ``halt_*`` cases of ``make error-timing``
+     - closed
+   * - K4
+     - The interface and specification still said that reads always beat a residual write and that the descriptor's wait has no bound, so a bench written from them could not fail an unbounded ``ERROR.TAG``.
+     - medium
+     - Both state 4.1's rule (16 cycles, at most 17 lost, 36 edges for a beat or a descriptor) and its bounds for each ``ERROR`` bit and ``REJECTED``; the bench checks ``ERROR.TAG`` under contention.
+     - interface, Registers, CU tags and slots, Requests that meet; ``bank_busy_tag``
+     - closed
+   * - K5
+     - The settling time took the latest-arriving pin less one insertion delay, but the unit gates and the ``axi_clk`` gate near the root see the clock early, so a leaf flop's figure understated what the gates need.
+     - medium
+     - The settling time is read with an input delay of 0 to the ideal edge, so each endpoint keeps its own clock latency, over every ``scan_en`` endpoint, gate test enables included.
+     - ``make lp41-scan-enable-settling``
+     - closed: see the integration notes, Release 4.1
+   * - K6
+     - The plan gave no earliest change of ``scan_en`` after an edge, and a change at the pin soon after the capture edge reaches a flop near the root before its own clock.
+     - medium
+     - The same script gives the hold slack from an input delay of 0 at the fast corner, and the integration notes state how long ``scan_en`` must stay after an edge; the constraints' minimum input delay of 0 from the mean clock arrival, which sign-off checks, is the budget.
+     - ``make lp41-scan-enable-settling``; sign-off ``slack`` in shift
+     - closed: see the integration notes, Release 4.1
+   * - K7
+     - The plan named only some sign-off checks for the new layout, so a tree over 350 ps or a broken chain would go unseen.
+     - medium
+     - 4.1 has its own configuration with the locked limits and is signed off whole, with the project's own checks on its layout.
+     - ``signoff/bullhead_rte_compact_lp41.toml``; ``make signoff-4.1``
+     - closed: see run record Release 4.1
+   * - K8
+     - Excusing every ``ERROR`` bit and ``REJECTED`` from the lockstep comparison would hide faults in bits that should not change.
+     - low
+     - No output is excused: the lockstep of 4.1 against 4.0 compares every output in every cycle, and all 12 bench runs are equal, because the locked bench injects its dequantized errors with no backlog.
+     - ``make lp41-lockstep``
+     - closed: see run record Release 4.1
+   * - K9
+     - Advancing the port pointer at the edge that takes a region's last beat would compare that beat with the next region and flag every correct stream.
+     - low
+     - The beat's sideband is registered at the edge that takes it and compared in the next cycle, and the pointer and count advance at the end of that cycle.
+     - locked bench and lockstep (no ``ERROR.DQ`` on correct streams); ``make error-timing``
+     - closed
+   * - K10
+     - If the handoff still set ``ERROR.DQ``, a bit cleared by software would be set again when the lane takes the beat and halt intake with no new event.
+     - low
+     - Only the port's check sets the bit (plan, specification); the ``dq_*_rec_low`` cases clear it and read it to X+1,400.
+     - ``make error-timing``
+     - closed: ``make error-timing`` on commit ``9d38c37``
+   * - K11
+     - The plan's step figures for the residual bound fitted neither way the write register can be reloaded, and counted two holds where one can occur.
+     - low
+     - The table follows the RTL's reload (a write loaded at edge L is granted by L+W+2) with one hold, giving X + 2W + 4 = X + 36, and the assertions are written from it.
+     - ``intake_limit``, ``descriptor_limit`` in every simulation
+     - closed

@@ -296,9 +296,9 @@ CU tags and slots
 
 The block holds up to four CUs, one in each slot, and the tag is the slot number. A tag is free after reset. It is busy from the edge that takes a descriptor with that tag until it is released, at the later of two edges: the edge after the one that takes the CU's last cost record (the one with the last bit), and the edge at which the CU's residual closes. The residual closes when its closing beat (the beat with ``res_last``, or its last beat by count if that comes first) is written into its bank, or, for an unsupported CU, when that beat leaves the residual intake. A beat leaves the intake after every beat taken before it, one or more cycles after it is taken, and is written in the cycle after it leaves or later, because the write waits while it loses its bank. The last cost record of a supported CU always follows its residual, so a supported CU's tag is released at the edge after its last cost record is taken. Beats of the CU that follow the closing beat, up to and including ``res_last``, are dropped with ``ERROR.RESIDUAL``.
 
-Prediction offers a descriptor only with a free tag. A descriptor is judged against its tag as it stood when the descriptor was taken: it is dropped, with ``ERROR.TAG``, if its tag's last cost record was taken at the edge before the descriptor's or later (or not at all), or if its tag's residual is still open once every residual beat taken at an earlier edge has left the intake. So the ``res_last`` beat of an unsupported CU, taken before the descriptor, frees the tag for it even while that beat waits in the intake, and a beat taken at the same edge as the descriptor does not. The descriptor waits in the descriptor register until those earlier beats have left the intake, and is processed at the edge after that. That wait has no fixed bound, because a residual write loses its bank to every forward and distortion read of it. ``ERROR.TAG`` is set when the descriptor is processed, and the residual beats that prediction then sends for a dropped descriptor are judged against the CU in the slot: they are dropped with ``ERROR.RESIDUAL`` if that CU's residual is closed or the slot is free, and are otherwise taken as beats of that CU.
+Prediction offers a descriptor only with a free tag. A descriptor is judged against its tag as it stood when the descriptor was taken: it is dropped, with ``ERROR.TAG``, if its tag's last cost record was taken at the edge before the descriptor's or later (or not at all), or if its tag's residual is still open once every residual beat taken at an earlier edge has left the intake. So the ``res_last`` beat of an unsupported CU, taken before the descriptor, frees the tag for it even while that beat waits in the intake, and a beat taken at the same edge as the descriptor does not. The descriptor waits in the descriptor register until those earlier beats have left the intake, and is processed at the edge after that. Before release 4.1 that wait has no fixed bound, because a residual write loses its bank to every forward and distortion read of it. In release 4.1 a residual write that has waited 16 cycles goes ahead of the reads of its bank (`Requests that meet`_), so every beat leaves the intake, and the descriptor is processed, at most 36 edges after the edge that takes it. ``ERROR.TAG`` is set when the descriptor is processed, and the residual beats that prediction then sends for a dropped descriptor are judged against the CU in the slot: they are dropped with ``ERROR.RESIDUAL`` if that CU's residual is closed or the slot is free, and are otherwise taken as beats of that CU.
 
-``desc_ready`` is high while the block is out of reset, ``CONTROL.ENABLE`` is 1, intake is not halted on an error (release 3.1, `Halt on error`_) and the descriptor register is empty. It does not depend on the offered tag. The block takes at most one descriptor every two cycles. A descriptor whose tag is busy is only dropped with ``ERROR.TAG``, even if it is also unsupported.
+``desc_ready`` is high while the block is out of reset, ``CONTROL.ENABLE`` is 1, intake is not halted on an error (from release 3.1, `Halt on error`_) and the descriptor register is empty. It does not depend on the offered tag. The block takes at most one descriptor every two cycles. A descriptor whose tag is busy is only dropped with ``ERROR.TAG``, even if it is also unsupported.
 
 Unsupported descriptors
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,7 +331,7 @@ Resets
    * - ``s_axi_aresetn`` low
      - 4 ``axi_clk`` cycles, with ``axi_phase`` toggling
      - The slave's registers take their reset values at A1, the first ``axi_clk`` edge that samples ``s_axi_aresetn`` low, so ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low at every edge from A1+1 to the first edge that samples it high again. The AXI4 reset rules require the master to drive ``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_arvalid`` low while ``s_axi_aresetn`` is low, so no request meets A1. A request that a master still hands over at A1 (one whose valids are cleared only by its own synchronous reset) is lost. A transfer in progress is lost. The core keeps working with ``CONTROL`` at its reset value.
-     - ``CONTROL.ENABLE`` is 1 and, in release 3.1, ``CONTROL.HALT_ON_ERROR`` is 0; an access may be offered from the first ``axi_clk`` edge that samples ``s_axi_aresetn`` high, and is taken at the next edge at the earliest
+     - ``CONTROL.ENABLE`` is 1 and, from release 3.1, ``CONTROL.HALT_ON_ERROR`` is 0; an access may be offered from the first ``axi_clk`` edge that samples ``s_axi_aresetn`` high, and is taken at the next edge at the earliest
 
 No streaming port takes or gives a beat at an edge at which the core logic is in reset. A source that keeps a beat offered through a core reset, and had it not taken at R1, gets it taken once the ready rises after the reset, and the beat is then judged like any beat after the reset: a descriptor with a free tag is allocated, a residual beat whose tag is free is dropped with ``ERROR.RESIDUAL``, and a dequantized beat that arrives while no region is expected sets ``ERROR.DQ`` and leaves the inverse results undefined until the next core reset. So prediction and the quantizer must drop the beats of CUs and regions from before a core reset, and are normally reset with ``rst_n``. ``rst_n`` is sampled by one register, so the ready at R1 still follows the state before the reset; a gate from ``rst_n`` to the readies would not meet the port budgets (Bullhead-RTE release 1.1 engineering change).
 
@@ -356,13 +356,13 @@ The slave has 32-bit registers at word addresses. It accepts a write (``s_axi_aw
    * - 0x00
      - ``ID``
      - read only
-     - 0x52544501, or 0x52544502 in release 3.1
+     - 0x52544501, or 0x52544502 from release 3.1
      - block identifier (bits 31:8) and register map version (bits 7:0)
    * - 0x04
      - ``CONTROL``
      - read and write
      - 0x00000001
-     - bit 0 ``ENABLE``: descriptors are taken. Bit 1 ``HALT_ON_ERROR`` (release 3.1 only): descriptors are not taken while an ``ERROR`` bit is 1, see `Halt on error`_. Other bits read 0.
+     - bit 0 ``ENABLE``: descriptors are taken. Bit 1 ``HALT_ON_ERROR`` (from release 3.1): descriptors are not taken while an ``ERROR`` bit is 1, see `Halt on error`_. Other bits read 0.
    * - 0x08
      - ``STATUS``
      - read only
@@ -391,14 +391,14 @@ The slave has 32-bit registers at word addresses. It accepts a write (``s_axi_aw
 
 The address is taken from bits 7:2, and bits 1:0 are ignored. A write takes effect only in the bytes whose strobe is high. An access to any other address gets the response SLVERR (2) and has no effect, and a read of it returns 0. All other accesses get OKAY (0). Writes to read-only registers have no effect.
 
-Register map version 1 (``ID`` 0x52544501) is that of releases 1.0, 1.1, 2.0 and 3.0. Version 2 (``ID`` 0x52544502) is that of release 3.1 and adds ``CONTROL.HALT_ON_ERROR``. In version 1, ``CONTROL`` bit 1 reads 0 and a write to it has no effect.
+Register map version 1 (``ID`` 0x52544501) is that of releases 1.0, 1.1, 2.0 and 3.0. Version 2 (``ID`` 0x52544502) is that of releases 3.1, 4.0 and 4.1 and adds ``CONTROL.HALT_ON_ERROR``. In version 1, ``CONTROL`` bit 1 reads 0 and a write to it has no effect.
 
-``ID`` and ``CONTROL`` are in the AXI4-Lite domain. ``STATUS``, ``ERROR`` and the counts are kept in the core domain and reset by ``rst_n``. A read accepted at ``axi_clk`` edge E returns them as they stood after ``clk`` edge E-1, the ``clk`` edge between E and the ``axi_clk`` edge before it. ``SLOT_BUSY`` and ``CORE_RESET`` change at the edge of their event, so the read shows every descriptor taken and every tag freed up to edge E-1. An event at a port sets its ``ERROR`` bit or count within 64 ``clk`` cycles, except ``ERROR.TAG``, which is set when the descriptor is processed (see CU tags and slots). Bits that the table does not name read 0.
+``ID`` and ``CONTROL`` are in the AXI4-Lite domain. ``STATUS``, ``ERROR`` and the counts are kept in the core domain and reset by ``rst_n``. A read accepted at ``axi_clk`` edge E returns them as they stood after ``clk`` edge E-1, the ``clk`` edge between E and the ``axi_clk`` edge before it. ``SLOT_BUSY`` and ``CORE_RESET`` change at the edge of their event, so the read shows every descriptor taken and every tag freed up to edge E-1. An event at a port sets its ``ERROR`` bit or count within 64 ``clk`` cycles, except ``ERROR.TAG``, which is set when the descriptor is processed (see CU tags and slots). In release 4.1 ``ERROR.DQ`` is set at the edge after the edge that takes the beat, and ``ERROR.RESIDUAL``, ``ERROR.UNSUPPORTED``, ``ERROR.TAG`` and ``REJECTED`` at most 36 edges after the edge that takes the beat or the descriptor. Bits that the table does not name read 0.
 
 Halt on error
 ~~~~~~~~~~~~~
 
-In release 3.1 the block can stop taking descriptors by itself at the first error. Intake is halted while ``CONTROL.HALT_ON_ERROR`` and any ``ERROR`` bit are both 1. Descriptors are then not taken, exactly as when ``CONTROL.ENABLE`` is 0: ``desc_ready`` is low, a descriptor already in the descriptor register is processed, and the residual, coefficient, dequantized, reconstructed and cost streams of the CUs already taken go on, so that those CUs finish. Intake resumes when the ``ERROR`` bits are cleared (write 1 to clear) or ``HALT_ON_ERROR`` is cleared. ``HALT_ON_ERROR`` is reset to 0 by ``s_axi_aresetn``, with ``ENABLE``.
+From release 3.1 the block can stop taking descriptors by itself at the first error. Intake is halted while ``CONTROL.HALT_ON_ERROR`` and any ``ERROR`` bit are both 1. Descriptors are then not taken, exactly as when ``CONTROL.ENABLE`` is 0: ``desc_ready`` is low, a descriptor already in the descriptor register is processed, and the residual, coefficient, dequantized, reconstructed and cost streams of the CUs already taken go on, so that those CUs finish. Intake resumes when the ``ERROR`` bits are cleared (write 1 to clear) or ``HALT_ON_ERROR`` is cleared. ``HALT_ON_ERROR`` is reset to 0 by ``s_axi_aresetn``, with ``ENABLE``.
 
 ``ERROR`` changes at ``clk`` edges, and a write accepted at ``axi_clk`` edge W changes ``CONTROL`` at W, which is also a ``clk`` edge. ``desc_ready`` after a ``clk`` edge follows ``ENABLE``, ``HALT_ON_ERROR`` and ``ERROR`` as they stood after the edge before, so a change reaches the port at the second edge after it is made. In the table, a descriptor can be taken at an edge if nothing else (a full descriptor register, a core reset, ``ENABLE`` at 0) holds ``desc_ready`` low. A descriptor taken at edge T holds ``desc_ready`` low at T+1, and with no residual beat waiting ahead of it the register is free again for T+2.
 
@@ -452,7 +452,7 @@ Requests that meet
    * - ``CONTROL.ENABLE`` is cleared while a descriptor is offered
      - a descriptor already in the descriptor register is processed; ``desc_ready`` is low from the second ``clk`` edge after the write
    * - a residual beat and a forward read or a distortion read on one bank in one cycle
-     - the reads go first and the residual waits; ``res_ready`` may fall
+     - the reads go first and the residual waits; ``res_ready`` may fall. In release 4.1, once a residual write has waited 16 cycles it goes first, and the forward read of its bank (the forward stream then issues none) and the distortion read wait
    * - a forward read and a distortion read on one bank in one cycle
      - the forward read goes first
    * - a descriptor whose tag is busy
@@ -465,17 +465,17 @@ Requests that meet
      - the descriptor is dropped and sets ``ERROR.TAG``; the tag is then free
    * - ``s_axi_aresetn`` falls during an AXI4-Lite transfer
      - the response is lost; the master restarts after the reset
-   * - an ``ERROR`` bit is set at the ``clk`` edge where a write clears the ``ERROR`` bits (release 3.1, ``HALT_ON_ERROR`` 1)
+   * - an ``ERROR`` bit is set at the ``clk`` edge where a write clears the ``ERROR`` bits (from release 3.1, ``HALT_ON_ERROR`` 1)
      - the bit stays set and intake stays halted
-   * - an ``ERROR`` bit is set at the ``axi_clk`` edge W that accepts the write that clears it (release 3.1)
+   * - an ``ERROR`` bit is set at the ``axi_clk`` edge W that accepts the write that clears it (from release 3.1)
      - the bit is cleared at W+1 with the others, and a descriptor can be taken from W+3
-   * - ``HALT_ON_ERROR`` is set by a write accepted at the ``clk`` edge E at which an ``ERROR`` bit is set (release 3.1)
+   * - ``HALT_ON_ERROR`` is set by a write accepted at the ``clk`` edge E at which an ``ERROR`` bit is set (from release 3.1)
      - the order is free: intake is halted as if either came first, and the last descriptor can be taken at E+1
-   * - ``HALT_ON_ERROR`` is cleared by a write accepted at the ``clk`` edge at which the first ``ERROR`` bit is set (release 3.1)
+   * - ``HALT_ON_ERROR`` is cleared by a write accepted at the ``clk`` edge at which the first ``ERROR`` bit is set (from release 3.1)
      - intake is not halted
-   * - ``ENABLE`` and ``HALT_ON_ERROR`` written in one write (release 3.1)
+   * - ``ENABLE`` and ``HALT_ON_ERROR`` written in one write (from release 3.1)
      - both take their new values at the same edge W and ``desc_ready`` follows both from W+2; writing 0x1 while halted lets a descriptor be taken at W+2, and writing 0x3 while an ``ERROR`` bit is 1 halts intake
-   * - a descriptor is offered at the edge after which ``desc_ready`` falls for a halt (E+1 or W+1 above, release 3.1)
+   * - a descriptor is offered at the edge after which ``desc_ready`` falls for a halt (E+1 or W+1 above, from release 3.1)
      - it is taken at that edge and processed like any other; a descriptor offered from the next edge on waits until intake resumes
-   * - ``rst_n`` or ``s_axi_aresetn`` while intake is halted (release 3.1)
+   * - ``rst_n`` or ``s_axi_aresetn`` while intake is halted (from release 3.1)
      - as given in `Halt on error`_

@@ -211,7 +211,7 @@ Residual banks
 
 A word holds four samples of one row. Slot s uses banks ``2*(s/2)`` (even rows) and ``2*(s/2)+1`` (odd rows). Row y and column x of the CU (in CU coordinates, not region coordinates) are at word ``128*(s mod 2) + 8*(y/2) + x/4`` of bank ``2*(s/2) + (y mod 2)``. A 32x32 CU fills 128 words in each of its two banks, and a CU never shares a word with another.
 
-Each bank serves one access a cycle, chosen in this order: forward read, distortion read, residual write. The forward read stream fetches the words of a region in row order, alternating between the even and odd bank, and assembles each four consecutive words into one input beat for the forward lane; it keeps two beats ahead of the lane. The distortion unit reads the four words behind each inverse result entry. A residual write that loses waits in the intake register, and ``res_ready`` falls while it waits.
+Each bank serves one access a cycle, chosen in this order: forward read, distortion read, residual write. The forward read stream fetches the words of a region in row order, alternating between the even and odd bank, and assembles each four consecutive words into one input beat for the forward lane; it keeps two beats ahead of the lane. The distortion unit reads the four words behind each inverse result entry. A residual write that loses waits in the intake register, and ``res_ready`` falls while it waits. In release 4.1 a write that has lost its bank for 16 cycles (``WRITE_PRIORITY_WAIT``) goes ahead: the bank read stream issues no new read of that bank and the distortion read of it is refused until the write is done. A forward read already issued still goes first, so a write waits at most 17 cycles, and every residual beat leaves the intake, and every descriptor is processed, at most 36 edges (``INTAKE_BOUND``, twice the write bound and two edges for the intake register and a descriptor's hold) after the edge that takes it.
 
 Transpose buffers
 ~~~~~~~~~~~~~~~~~
@@ -245,7 +245,7 @@ Scheduling and the scoreboard
 
 A slot may issue when it is busy and supported, its next region exists and that region is filled. It is released at the edge at which the later of its two closed bits is set, whether the other was set earlier or at the same edge, so its tag is free from the next cycle. The residual's bit is set at the edge that writes the closing beat (``res_last`` or the last beat by count) into its bank, or, for an unsupported CU, at the edge at which that beat leaves the intake. The cost's bit is set at the edge after the one that takes the last cost record, because the distortion unit registers the handshake before it reports it. What happens to a region after its issue is tracked by the order queue, the lanes and the distortion unit, not by the scoreboard.
 
-The scheduler issues one region at a time to the forward lane: among the slots that may issue, the oldest. The issue carries the region's tag, index, standard, size and types to the forward lane and the bank read stream, which take it in their own cycles, and pushes the same into the inverse order queue (16 entries, enough for every region in the block). The next issue waits until both have taken the last one, so issues are at least two cycles apart. The inverse lane takes its commands from that queue as soon as an entry is there, ahead of the region's data, because the quantizer returns regions in the order it received them. ``rte_dq_in`` counts w*h/16 beats a region itself, takes the rate from the last beat by that count, and sets ``ERROR.DQ`` when a beat's tag, region or ``dq_last`` disagrees with the queue head and the count. An entry is freed when the distortion unit starts its region.
+The scheduler issues one region at a time to the forward lane: among the slots that may issue, the oldest. The issue carries the region's tag, index, standard, size and types to the forward lane and the bank read stream, which take it in their own cycles, and pushes the same into the inverse order queue (16 entries, enough for every region in the block). The next issue waits until both have taken the last one, so issues are at least two cycles apart. The inverse lane takes its commands from that queue as soon as an entry is there, ahead of the region's data, because the quantizer returns regions in the order it received them. ``rte_dq_in`` counts w*h/16 beats a region itself and takes the rate from the last beat by that count. In releases 1.0 to 4.0 it sets ``ERROR.DQ`` when the lane takes a beat whose tag, region or ``dq_last`` disagrees with the queue head and the count. In release 4.1 a second pointer into the queue, with its own count, follows the beats as the port takes them, and a beat is judged against the entry there in the cycle after it is taken, so ``ERROR.DQ`` is set at the edge after the port's edge whatever the lane's backlog. A beat with no entry at that pointer sets it too. An entry is freed when the distortion unit starts its region.
 
 A descriptor is processed in the cycle after it is taken, or later while residual beats taken before it are still being classified, so that a ``res_last`` that frees a tag is seen before a new descriptor for it. From release 1.1, the cost side of the tag is sampled when the descriptor is taken (``held_cost_open``), and while a descriptor with that sample set is held the scoreboard keeps the slot busy, so the tag is judged as it stood at the acceptance. Residual data always goes to the position of the block's own count, and a CU's residual closes at ``res_last`` or at its last beat by count, whichever comes first. An early ``res_last`` marks the remaining regions filled so that the slot drains.
 
@@ -332,7 +332,7 @@ The top-level bench (``bullhead_rte_tb``) is self-checking. A reference model co
 Bank conflicts
 ~~~~~~~~~~~~~~
 
-A region is marked filled only when its last residual word has been written, and a residual write loses every cycle to a forward or distortion read of its bank. The backpressure run ends with a directed phase that makes the last write of a region lose for several cycles in a row. A 32x8 region (tag 0) is held with its first four result entries waiting behind a full cost queue, while a 4x4 region (tag 1, same bank pair) has all but its last residual beat in the banks. When ``cost_ready`` rises, the distortion unit reads the 16 waiting words in a burst, and the last residual beat of the 4x4 region is sent 4 to 13 cycles later, once for each offset. If the region were issued before its word is in the bank, the forward lane would read the old word and the coefficient check would fail. The phase first checks that the 32x8 region has stopped after exactly 16 reconstructed beats, so a change of the queue depths or credits that removes the burst fails the run.
+A region is marked filled only when its last residual word has been written, and a residual write loses every cycle to a forward or distortion read of its bank (for up to 16 cycles in release 4.1). The backpressure run ends with a directed phase that makes the last write of a region lose for several cycles in a row. A 32x8 region (tag 0) is held with its first four result entries waiting behind a full cost queue, while a 4x4 region (tag 1, same bank pair) has all but its last residual beat in the banks. When ``cost_ready`` rises, the distortion unit reads the 16 waiting words in a burst, and the last residual beat of the 4x4 region is sent 4 to 13 cycles later, once for each offset. If the region were issued before its word is in the bank, the forward lane would read the old word and the coefficient check would fail. The phase first checks that the 32x8 region has stopped after exactly 16 reconstructed beats, so a change of the queue depths or credits that removes the burst fails the run.
 
 Unit clock gates
 ~~~~~~~~~~~~~~~~
