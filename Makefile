@@ -517,7 +517,8 @@ stage-power-%:
 # each stage reads its database
 READINGS := cts:ordered.odb:placement route:global.odb:global_routing route:routed.odb:extracted final:$(DESIGN).odb:extracted
 
-# the time that scan_en needs before a clk edge in shift, on the final database
+# how long scan_en (shift) and the desc inputs (func) must be stable around a
+# clk edge, on the final database
 scan-enable-settling: gds
 	@mkdir -p $(CHECKS_OUT)
 	@SETTLING_DB=$(DESIGN).odb $(call pnr,scripts/scan_enable_settling.tcl) > $(CHECKS_OUT)/scan_enable_settling.log 2>&1 \
@@ -539,7 +540,7 @@ picture: detail_place
 
 # a picture of the routed design
 picture-routed: gds
-	PICTURE=runs/routed$(if $(GRADE),_$(GRADE)).png PICTURE_DEF=$(FINAL).def $(call view,scripts/routed_picture.tcl) > $(LOGS)/picture_routed.log 2>&1 \
+	PICTURE=runs/routed$(if $(GRADE),_$(GRADE)$(if $(LP41),41)).png PICTURE_DEF=$(FINAL).def $(call view,scripts/routed_picture.tcl) > $(LOGS)/picture_routed.log 2>&1 \
 	  || { tail -n 20 $(LOGS)/picture_routed.log; exit 1; }
 
 # each planted fault must stop the flow or the check with its own message
