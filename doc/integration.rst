@@ -476,6 +476,40 @@ At FF the data on ``desc_*`` must not change earlier than 119.0 ps after the ris
 
 The chip must use 4.0's netlist, GDS, SPEF and models together, and may place 4.0 wherever it places 3.0 or 3.1.
 
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 with every ``ERROR`` bit and count set within 64 ``clk`` cycles of its event at a port and with ``scan_en`` timed in shift mode, laid out anew by 4.0's flow in 3.0's outline (Bullhead-RTE release 4.1 plan). It is a drop-in for 4.0: the outline, the pins, their layers and order, the supply straps and feed points, the register map (``ID`` 0x52544502), the ``func`` constraints and the port budgets are 4.0's, and under the locked bench every output carries 4.0's value in every cycle. Its abstract (``views/4.1/``) has 3.0's pins and supply shapes. What the chip sees differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 4.0
+     - 4.1
+   * - ``ERROR.DQ`` after a faulty dequantized beat taken at edge X
+     - when the inverse lane takes the beat: X+279 behind a 16x16 and a 4x8 region, X+1,207 with ``rec_ready`` low
+     - X+1
+   * - ``ERROR.RESIDUAL``, ``ERROR.UNSUPPORTED``, ``ERROR.TAG``, ``REJECTED``
+     - no fixed bound
+     - at most 36 edges after the edge that takes the beat or descriptor
+   * - a residual write against the reads of its bank
+     - waits for every read
+     - goes first once it has waited 16 cycles
+   * - ``shift`` constraints
+     - ``scan_en`` held at 1
+     - ``scan_en`` timed with the 4 ns budget (``bullhead_rte.shift.sdc`` of 4.1)
+   * - timing models
+     - ``views/4.0/``
+     - ``views/4.1/``, from the new layout: every arc's figures differ, the arcs are 4.0's
+   * - scan chains
+     - 772 and 773 flops
+     - 772 and 773 flops in a new order; a test program takes lengths and polarities from the 4.1 netlist
+
+In shift mode ``scan_en`` must change at least 404.5 ps before the ``clk`` edge at the block's ``clk`` pin that it must meet, at the slow corner, and stay 94.3 ps after the ``clk`` edge at the pin, at the fast corner, both with the 30 and 10 ps of uncertainty (``make lp41-scan-enable-settling`` on the final database, each path with its own clock latency; the worst paths end at the test enable of a register-group clock gate and at a scan flop). The constraints' 4 ns budget from the mean clock arrival and their minimum input delay of 0 lie within both. At FF the data on ``desc_*`` must stay 85.6 ps after the ``clk`` edge at the pin, read the same way in ``func`` with 10 ps of hold uncertainty.
+
+The chip must use 4.1's netlist, GDS, SPEF and models together, and may place 4.1 wherever it places 3.0, 3.1 or 4.0.
+
 Hold at the descriptor inputs
 -----------------------------
 

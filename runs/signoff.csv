@@ -127,3 +127,26 @@ bullhead_rte_compact-lp,setup_slack_ns,0.043425
 bullhead_rte_compact-lp,synth_cells,56348
 bullhead_rte_compact-lp,timed_endpoints,53716
 bullhead_rte_compact-lp,wire_length_um,407396
+bullhead_rte_compact-lp41,bench_busy_end_ns,6332.5
+bullhead_rte_compact-lp41,bench_busy_start_ns,1350.5
+bullhead_rte_compact-lp41,bench_inverse_4x4_latency,20
+bullhead_rte_compact-lp41,bench_lane_cycles_8x8,64
+bullhead_rte_compact-lp41,bench_mac_columns,16
+bullhead_rte_compact-lp41,bench_parked_end_ns,14766
+bullhead_rte_compact-lp41,bench_parked_start_ns,9766
+bullhead_rte_compact-lp41,bench_workload_4x4_latency,20
+bullhead_rte_compact-lp41,cell_area_um2,10354.1
+bullhead_rte_compact-lp41,cell_power_mw,27.7821
+bullhead_rte_compact-lp41,core_area_um2,20865.9
+bullhead_rte_compact-lp41,die_area_um2,21498.6
+bullhead_rte_compact-lp41,excepted_endpoints,0
+bullhead_rte_compact-lp41,exceptions,1
+bullhead_rte_compact-lp41,hold_slack_ns,0.004942
+bullhead_rte_compact-lp41,lane_cycles_8x8_scaled,64
+bullhead_rte_compact-lp41,period_ns,1
+bullhead_rte_compact-lp41,power_less_addons_mw,34.9514
+bullhead_rte_compact-lp41,power_mw,55.9514
+bullhead_rte_compact-lp41,setup_slack_ns,0.040021
+bullhead_rte_compact-lp41,synth_cells,56458
+bullhead_rte_compact-lp41,timed_endpoints,67254
+bullhead_rte_compact-lp41,wire_length_um,408587
