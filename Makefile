@@ -473,7 +473,7 @@ signoff-memory:
 # from a clean checkout; make signoff compares every rebuilt file with them
 RELEASE_HASHES := runs/release_hashes.txt
 BUILD_ROOT := $(patsubst %/flow,%,$(BUILD))
-HASH_RELEASES ?= $(if $(shell grep -s '^4\.0 ' $(RELEASE_HASHES)),4.0=compact_lp)
+HASH_RELEASES ?= $(if $(shell grep -s '^4\.0 ' $(RELEASE_HASHES)),4.0=compact_lp) $(if $(shell grep -s '^4\.1 ' $(RELEASE_HASHES)),4.1=compact_lp41)
 release_hashes = python3 scripts/release_hashes.py $(addprefix --release ,$(HASH_RELEASES))
 
 release-hashes:

@@ -497,25 +497,25 @@ The plan of release 4.1 (Bullhead-RTE release 4.1 plan) was reviewed while its R
      - medium
      - The settling time is read with an input delay of 0 to the ideal edge, so each endpoint keeps its own clock latency, over every ``scan_en`` endpoint, gate test enables included.
      - ``make lp41-scan-enable-settling``
-     - closed: see the integration notes, Release 4.1
+     - closed: release run of commit ``08d5ed8``
    * - K6
      - The plan gave no earliest change of ``scan_en`` after an edge, and a change at the pin soon after the capture edge reaches a flop near the root before its own clock.
      - medium
      - The same script gives the hold slack from an input delay of 0 at the fast corner, and the integration notes state how long ``scan_en`` must stay after an edge; the constraints' minimum input delay of 0 from the mean clock arrival, which sign-off checks, is the budget.
      - ``make lp41-scan-enable-settling``; sign-off ``slack`` in shift
-     - closed: see the integration notes, Release 4.1
+     - closed: release run of commit ``08d5ed8``
    * - K7
      - The plan named only some sign-off checks for the new layout, so a tree over 350 ps or a broken chain would go unseen.
      - medium
      - 4.1 has its own configuration with the locked limits and is signed off whole, with the project's own checks on its layout.
      - ``signoff/bullhead_rte_compact_lp41.toml``; ``make signoff-4.1``
-     - closed: see run record Release 4.1
+     - closed: release run of commit ``08d5ed8``
    * - K8
      - Excusing every ``ERROR`` bit and ``REJECTED`` from the lockstep comparison would hide faults in bits that should not change.
      - low
      - No output is excused: the lockstep of 4.1 against 4.0 compares every output in every cycle, and all 12 bench runs are equal, because the locked bench injects its dequantized errors with no backlog.
      - ``make lp41-lockstep``
-     - closed: see run record Release 4.1
+     - closed: release run of commit ``08d5ed8``
    * - K9
      - Advancing the port pointer at the edge that takes a region's last beat would compare that beat with the next region and flag every correct stream.
      - low

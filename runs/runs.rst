@@ -284,6 +284,18 @@ south edge.
      - 0
      - 315.7
      - 14,207
+   * - `Release 4.1`_
+     - 4.0's RTL with the port-side ``ERROR.DQ`` check and the 16-cycle write rule; ``scan_en`` timed in shift
+     - laid out anew by 4.0's flow, GDS, sign-off
+     - 32.8
+     - 40.0
+     - 0
+     - 7.7
+     - 4.9
+     - 11,848 tracks at the first route
+     - 0
+     - 324.7
+     - 14,286
 
 .. include:: 01_bring_up.rst
 .. include:: 02_first_rtl.rst
@@ -302,3 +314,4 @@ south edge.
 .. include:: 15_release_3_0.rst
 .. include:: 16_release_3_1.rst
 .. include:: 17_release_4_0.rst
+.. include:: 18_release_4_1.rst

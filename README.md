@@ -1,6 +1,6 @@
 # Bullhead-RTE
 
-Bullhead-RTE is the residual tiling and transform engine of a VVC/AVS3 transcoder, one of two engines in each of its eight encoder cores. It takes a CU of up to 32x32 with a 64-bit descriptor, tiles it into transform regions (ISP, SBT or the AVS3 derived tree), runs the forward transform towards the quantizer and the inverse transform on the dequantized result, and returns the reconstructed residual and a rate-distortion cost for every region. Each of its two lanes has 16 MAC columns fed by a broadcast coefficient table that covers DCT-II, DST-VII and DCT-VIII at 4 to 32 points in both standards. The block is hardened flat in ASAP7 at 1.0 GHz, with 58,621 synthesized cells (66,871 placed) and eight SRAM macros. Release 1.1 is a functional change made on the routed database of release 1.0, release 2.0 is a 1.2 GHz grade of release 1.1's function, laid out anew in the same outline and pins, release 3.0 is release 1.1's function at 1.0 GHz in a compact 1.25:1 outline 12% smaller, the first layout with spare cells for metal-only changes, release 3.1 is a metal-only change of 3.0 that adds `CONTROL.HALT_ON_ERROR` and register map version 2 with 22 of those spare cells, and release 4.0 is 3.1's function laid out anew in 3.0's outline and pins with 11% less standard-cell power and 77% less macro power on the sustained workload.
+Bullhead-RTE is the residual tiling and transform engine of a VVC/AVS3 transcoder, one of two engines in each of its eight encoder cores. It takes a CU of up to 32x32 with a 64-bit descriptor, tiles it into transform regions (ISP, SBT or the AVS3 derived tree), runs the forward transform towards the quantizer and the inverse transform on the dequantized result, and returns the reconstructed residual and a rate-distortion cost for every region. Each of its two lanes has 16 MAC columns fed by a broadcast coefficient table that covers DCT-II, DST-VII and DCT-VIII at 4 to 32 points in both standards. The block is hardened flat in ASAP7 at 1.0 GHz, with 58,621 synthesized cells (66,871 placed) and eight SRAM macros. Release 1.1 is a functional change made on the routed database of release 1.0, release 2.0 is a 1.2 GHz grade of release 1.1's function, laid out anew in the same outline and pins, release 3.0 is release 1.1's function at 1.0 GHz in a compact 1.25:1 outline 12% smaller, the first layout with spare cells for metal-only changes, release 3.1 is a metal-only change of 3.0 that adds `CONTROL.HALT_ON_ERROR` and register map version 2 with 22 of those spare cells, release 4.0 is 3.1's function laid out anew in 3.0's outline and pins with 11% less standard-cell power and 77% less macro power on the sustained workload, and release 4.1 is 4.0 with every `ERROR` bit and count set within 64 cycles of its event at a port and `scan_en` timed in shift mode, laid out anew by 4.0's flow.
 
 ![Routed layout](runs/routed.png)
 
@@ -8,7 +8,7 @@ The picture is of the 1.0 layout; release 1.1 adds 57 cells to it and moves none
 
 ## Targets
 
-This table gives releases 1.0 and 1.1 at 1.0 GHz, and releases 2.0, 3.0, 3.1 and 4.0 have tables of their own below. Release 1.0 is the release run of commit `59d9105` ([runs/11_release.rst](runs/11_release.rst)). Release 1.1 is the release run of commit `301e88a`, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, which rebuilt and signed off both releases and gave SIGNOFF PASS for each under the release bars ([runs/12_release_1_1.rst](runs/12_release_1_1.rst)); where its figure equals 1.0's, one figure is given. The project's own checks, the floorplan check and the checks of the hand-off views ran on both layouts and passed. The release runs of 2.0, 3.0 and 3.1 signed both off again, with the same verdicts.
+This table gives releases 1.0 and 1.1 at 1.0 GHz, and releases 2.0, 3.0, 3.1, 4.0 and 4.1 have tables of their own below. Release 1.0 is the release run of commit `59d9105` ([runs/11_release.rst](runs/11_release.rst)). Release 1.1 is the release run of commit `301e88a`, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, which rebuilt and signed off both releases and gave SIGNOFF PASS for each under the release bars ([runs/12_release_1_1.rst](runs/12_release_1_1.rst)); where its figure equals 1.0's, one figure is given. The project's own checks, the floorplan check and the checks of the hand-off views ran on both layouts and passed. The release runs of 2.0, 3.0 and 3.1 signed both off again, with the same verdicts.
 
 | target | limit | measured | measured by |
 |---|---|---|---|
@@ -30,6 +30,51 @@ This table gives releases 1.0 and 1.1 at 1.0 GHz, and releases 2.0, 3.0, 3.1 and
 | mutants | 26 of 30 and 14 of 20 | 1.0: 29 of 30 and 19 of 20 by the top-level bench, 30 of 30 with the gate bench; 1.1: 29 of 30 and 19 of 20, the same survivor (the patch does not touch the lanes) | sign-off `mutants` |
 | scan | 16 chains, lengths within one | 16 chains of 772 flops (1.1: one chain of 773), shifted end to end | own check `scan-shift` |
 | hand-off views | equal to the views just built | LEF and three Liberty models equal; models within 0.6 ps of the flat block at every port group, for each release | sign-off `rebuilt`, `make check-views`, `make check-lef` (1.1: `make eco-check-views`, `make eco-check-lef`) |
+
+## Release 4.1, error timing and scan enable
+
+Release 4.1 is release 4.0 with two faults corrected. `ERROR.DQ` was set only when the inverse lane took the faulty dequantized beat out of its intake, so behind a busy lane, or with `rec_ready` low, it came hundreds or thousands of cycles after the beat (X+279 and X+1,207 in the directed bench), and with `HALT_ON_ERROR` descriptors were still taken meanwhile. `ERROR.RESIDUAL`, `ERROR.UNSUPPORTED`, `ERROR.TAG` and `REJECTED` waited for a residual intake whose writes lost their bank to every read. And the `shift` constraints held `scan_en` at 1 by case analysis, as the `func` constraints hold it at 0, so none of its paths was timed. In 4.1 each dequantized beat is judged at the port in the cycle after it is taken, so `ERROR.DQ` is set at X+1; a residual write that has waited 16 cycles goes ahead of the reads of its bank, so the other bits and `REJECTED` change within 36 edges of their event; and the `shift` constraints of 4.1 (`constraints/4.1`) time `scan_en` with its 4 ns budget. It is a drop-in for 4.0: the same pins, pin order and register map (`ID` 0x52544502), and under the locked bench the same value at every output in every cycle, which the lockstep check against 4.0 shows. The plan and its review are in `doc/release_4_1.rst` and `doc/design_review.rst`, and the run is [runs/18_release_4_1.rst](runs/18_release_4_1.rst). The RTL change is `eco/rtl_4_1.patch`, applied after 4.0's patch, and the layout is built by `make lp41-TARGET` into `build/compact_lp41` by 4.0's flow, scripts and settings unchanged. The 4.1 layout needs no ECO or metal-only script: `flow/eco_functional.tcl` (release 1.1, commit `301e88a`) and `flow/eco_metal.tcl` (release 3.1, commit `d85f29b`) stay in the tree for the rebuilds of those releases in `make signoff`, and CI runs neither.
+
+![Routed layout of release 4.1](runs/routed_lp41.png)
+
+The picture is of the 4.1 layout as cell density in 2 um bins, in 3.0's floorplan.
+
+Release 4.1 is commit `08d5ed8`. Its figures are from the release run of that commit, `make signoff-4.1 SIGNOFF_FLAGS=--release` on a clean checkout beside the lock, which compared the rebuilt DEF, netlist and GDS of 1.0 to 4.0 with their recorded digests (18 of 18 equal), gave SIGNOFF PASS for `bullhead_rte_compact-lp41` under the release bars (31 passed, 8 of 8 planted faults caught, 25 of 25 recorded figures matched, the same figures as the first sign-off run of the same layout), passed sign-off's structure check on the six other configurations with their waivers naming each bit, and then ran 4.1's floorplan check, own checks, view checks, power tables, equivalence proofs, lockstep and gate activity checks and the error-timing bench with its fault, all of which passed. The flows were built in that checkout from its parent commit `5497ba5`, which differs only in the run record and the integration notes, and no stage was redone after the checkout moved to `08d5ed8`. The flows took 33 minutes beside other work, and the rest 83 minutes (the sign-off run about 70 of them, at most 19.3 GB in use, its own peak 15.8 GB). The 4.1 digests joined `runs/release_hashes.txt` from this run. The whole `make signoff` with all seven configurations was not run for 4.1; the other six configurations' sign-off stands from the release run of 4.0 on layouts that are byte-equal to it.
+
+| target | limit | 4.1 | 4.0 | measured by |
+|---|---|---|---|---|
+| `ERROR.DQ` after a faulty dequantized beat at edge X | within 64 cycles | X+1, with `rec_ready` high or low | X+279; X+1,207 with `rec_ready` low | `make error-timing` (21 of 21 pass on 4.1; on 4.0 the dequantized cases fail, `make error-timing-faults`) |
+| `ERROR.RESIDUAL`, `UNSUPPORTED`, `TAG` and `REJECTED` under bank contention | within 64 cycles (4.1: 36 edges) | +24 at worst, `res_ready` low at most 17 cycles | +35 at worst, `res_ready` low 32 cycles | `make error-timing` |
+| halt on error: last descriptor after a faulty beat at X | by X+65 | X+2 | X+66 and later | `make error-timing` |
+| `scan_en` paths in shift | timed, no negative slack | +5.25 ns at SS, worst at a unit gate's test enable; timed at the slow, typical and fast corners | not timed | sign-off `slack` |
+| core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | +40.0 ps | +43.4 ps | sign-off `slack` |
+| hold at FF (and SS, TT) | no negative slack | +4.9 ps at FF, +14.6 ps at TT, +27.7 ps at SS, the worse of the two modes (`func` alone: +9.5 ps at FF) | +8.7 ps at FF, +16.8 ps at TT, +26.3 ps at SS | sign-off `slack` |
+| `shift` mode at 100 MHz | no negative slack | +5.25 ns setup, +4.9 ps hold (`s_axi_araddr[2]` at FF) | +5.46 ns setup, +8.7 ps hold | sign-off `slack` |
+| standard cells, busy window of the workload, typical corner | at most 28.52 mW (90% of 3.1) | 28.101 mW | 28.053 mW | own check `idle-power` |
+| macros' Liberty power, same window | at most 31.471 mW | 7.105 mW | 7.105 mW | own check `idle-power` |
+| sign-off power less the macros' add-ons; standard cells as sign-off reads them | below 62.92 mW; at most 28.25 mW | 34.95 mW (55.95 - 21.00); 27.78 mW | 34.90 mW; 27.73 mW | goals `power_less_addons_mw`, `cell_power_mw` |
+| standard-cell idle power | at most 15% of full load | 5.7% (1.603 mW parked) | 5.3% | own check `idle-power` |
+| insertion delay | at most 350 ps | 298.2 ps mean, 324.7 ps worst at flops | 285.1, 315.7 ps | own check `insertion-delay` |
+| SLVT share | at most 28% of cells | 0% | 0% | own check `slvt-share` |
+| static IR drop, banks at 4 mW, buffers at 3 mW | at most 3% per rail | 1.40% on VDD, 0.92% on VSS | 1.71% on VDD | sign-off `ir` |
+| 8x8 throughput and 4x4 latency | 64 and 20 cycles | 64, 20 and 20 | 64, 20 and 20 | goals |
+| outline | at most 21,500 um2 | 21,499 um2, 3.0's | the same | goal `die_area_um2` |
+| utilization | at most 70% after detailed placement (own bound) | 67.7%; 69.0% in the final layout | 67.6%; 68.6% | own check `utilization` |
+| DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | 0 violations, LVS clean | sign-off `drc`, `lvs` |
+| scan | 16 chains, lengths within one | 772 and 773 flops, shifted end to end | the same | own check `scan-shift` |
+| equivalence | 4.0's RTL with `eco/rtl_4_1.patch` | sign-off `equiv` and `rtl` pass; own proofs of the placed and final netlists pass | | sign-off, `make lp41-equivalence lp41-final-equivalence` |
+| drop-in | every output in every cycle as 4.0 under the locked bench | 12 of 12 bench runs equal; a one-cycle delay of `cost_valid` is caught | | `make lp41-lockstep lp41-lockstep-faults` |
+| coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% and 99.8%; 30 of 30 and 19 of 20 | 100% and 99.8%; 30 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
+| hand-off views | equal to the views just built | LEF (3.0's pins) and three models equal; models within 0.6 ps of the flat block | within 0.3 ps | sign-off `rebuilt`, `make lp41-check-views`, `make lp41-check-lef` |
+
+What differs for the chip is in the integration notes (Release 4.1): the bounds of the `ERROR` bits, the residual write rule, the `shift` constraints, and how long `scan_en` must be stable around a `clk` edge (404.5 ps before, 94.3 ps after, at the block's `clk` pin).
+
+Known limitations of 4.1, beside those of 4.0 other than the late `ERROR` bits and the untimed `scan_en`:
+
+- Under the locked bench no residual write waits more than 8 cycles, so the 16-cycle rule is exercised only by the directed bench's bank cases, where it holds `res_ready` low for at most 17 cycles; sign-off's coverage and mutants draw from the locked bench alone.
+- Hold at FF in `shift` is +4.9 ps, from `s_axi_araddr[2]` into `u_axi_regs.read_word[0]` under the tester clock's budget, against 4.0's +8.7 ps; the cause within the new layout was not traced.
+- The figures for `scan_en` and the `desc` inputs around a `clk` edge are the place-and-route tool's reading of the final database, each path with its own clock latency; sign-off checks the constraints' budgets, which lie outside them.
+- The release was built at 8 threads only, and DRC runs on sign-off's sample of windows.
 
 ## Release 4.0, power recovery
 
@@ -85,6 +130,7 @@ What differs from 3.1 for the chip is in the integration notes: the timing model
 
 Known limitations of 4.0, beside those of 3.1:
 
+- `ERROR.DQ` is set only when the inverse lane takes the faulty dequantized beat from its intake, so behind a busy lane it comes hundreds of cycles after the beat, and with `rec_ready` held low it has no bound (X+284 and X+1,207 in the directed bench); with `HALT_ON_ERROR` a descriptor can then still be taken long after the event. `ERROR.RESIDUAL`, `ERROR.UNSUPPORTED` and `REJECTED` wait for the residual intake, whose writes lose their bank to every read, so their 64-cycle bound rests on the traffic (at most 35 edges in the directed bench's bank contention). `scan_en` is held by case analysis in both modes, so none of its paths to the scan flops and clock-gate test enables is timed. Release 4.1 corrects all three.
 - No own proof holds the thrice-patched RTL to the twice-patched RTL. The change keeps every register's value, but the equivalence checker compares the macros at their pins, where the gated clock differs by design, and its reference must be a netlist on one side while synthesis refuses the macro model's 16,384-bit memory. The lockstep check, the locked bench and sign-off's `equiv` and `rtl` against the thrice-patched RTL stand in.
 - The flow's input-delay reference on the routed database, with the parasitics read first, is a register whose early arrival at FF lies 1.2 ps from that of sign-off's reference, not within 1 ps, and the flow reads +18.6 ps of hold at the `desc` inputs where sign-off's constraints, read at FF in the timer alone, give +35.5 ps. The integration notes take the smaller figure.
 - The gate activity check and the lockstep check run on the RTL; the netlists are held to it by the equivalence proofs and by sign-off's gate simulation of the locked bench.
@@ -133,6 +179,7 @@ What differs from 3.0 at the ports and registers:
 
 Known limitations of 3.1, beside those of 3.0:
 
+- `ERROR.DQ` is set only when the inverse lane takes the faulty dequantized beat from its intake, so behind a busy lane it comes hundreds of cycles after the beat, and with `rec_ready` held low it has no bound (X+284 and X+1,207 in the directed bench); with `HALT_ON_ERROR` a descriptor can then still be taken long after the event. `ERROR.RESIDUAL`, `ERROR.UNSUPPORTED` and `REJECTED` wait for the residual intake, whose writes lose their bank to every read, so their 64-cycle bound rests on the traffic (at most 35 edges in the directed bench's bank contention). `scan_en` is held by case analysis in both modes, so none of its paths to the scan flops and clock-gate test enables is timed. Release 4.1 corrects all three.
 - The design review of the change came after its first run, not before the patch was written; its findings concerned the plan's evidence and wording and are closed or covered by the bench.
 - The project's own equivalence proof gives the spare flop that holds `control_halt` that register's name in its copy of the changed netlist, because without it the checker found no relation between the registers of the 3.0 and 3.1 syntheses within its time (run record Release 3.1).
 - One spare flop on `axi_clk` is left (`spare_g04_sdfhx1_0`).
@@ -184,6 +231,7 @@ What differs from 1.0:
 
 Known limitations of 3.0, beside those of 1.0 and 1.1 below:
 
+- `ERROR.DQ` is set only when the inverse lane takes the faulty dequantized beat from its intake, so behind a busy lane it comes hundreds of cycles after the beat, and with `rec_ready` held low it has no bound (X+284 and X+1,207 in the directed bench); with `HALT_ON_ERROR` a descriptor can then still be taken long after the event. `ERROR.RESIDUAL`, `ERROR.UNSUPPORTED` and `REJECTED` wait for the residual intake, whose writes lose their bank to every read, so their 64-cycle bound rests on the traffic (at most 35 edges in the directed bench's bank contention). `scan_en` is held by case analysis in both modes, so none of its paths to the scan flops and clock-gate test enables is timed. Release 4.1 corrects all three.
 - Hold at FF meets its limit with 2.8 ps, the thinnest margin of the four layouts (1.0: 8.6 ps). The worst path starts at an input port (`desc_data[4]` into the descriptor register), so its margin at the chip depends on where the chip's clock reaches the driver; the timing models carry it. The place-and-route tool reads the same path at +11.6 ps, 7.0 ps of the gap being the later reference register that its port delays take (run record Release 3.0).
 - Two spare flops were on `axi_clk`, and release 3.1 took one; a change that needs more registers in that domain must take flops on `clk` with a crossing.
 - The layout was built and signed off with the flows at 8 threads only; whether another thread count gives the same database was not tried.
@@ -250,6 +298,7 @@ Release 1.0 is commit `59d9105`. It holds the RTL frozen at `0bfc62c` with its t
 
 Known limitations:
 
+- In releases 1.0, 1.1 and 2.0, `ERROR.DQ` is set only when the inverse lane takes the faulty dequantized beat from its intake, so behind a busy lane it comes hundreds of cycles after the beat, and with `rec_ready` held low it has no bound (X+284 and X+1,207 in the directed bench); with `HALT_ON_ERROR` a descriptor can then still be taken long after the event. `ERROR.RESIDUAL`, `ERROR.UNSUPPORTED` and `REJECTED` wait for the residual intake, whose writes lose their bank to every read, so their 64-cycle bound rests on the traffic (at most 35 edges in the directed bench's bank contention). `scan_en` is held by case analysis in both modes, so none of its paths to the scan flops and clock-gate test enables is timed. Release 4.1 corrects all three.
 - The SRAM macros have only typical Liberty views, so timing through them (with a 10% derate), the macros' power and the IR drop are estimates. Power comes from a zero-delay simulation and leaves out glitch power.
 - The 4x4 inverse latency and the 8x8 throughput sit exactly on their limits (20 and 64 cycles), so any pipeline register added to the inverse path or the lanes breaks them.
 - One mutant of the drawn set survives in sign-off: a load of the inverse lane's scaling register, which a property proof (`make test-formal`) shows changes no port or register that the specification defines. The inverse lane's gate-enable mutant is caught only by the gate bench, which sign-off runs as an extra bench that does not count at a release.
@@ -260,7 +309,7 @@ Known limitations:
 
 ## Status
 
-Every target of the requirements and every locked goal is met by the release runs of 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0, and the project's own checks pass on the six layouts. The release run of 4.0 rebuilt 1.0 to 3.1 byte for byte against the digests of a clean build of `c3ec48c`. RTL freeze stands at commit `0bfc62c`; releases 1.1, 2.0, 3.0 and 3.1 change it only through `eco/`. The release run of 2.0 rebuilt the 1.0 database bit for bit: its DEF, routed netlist and synthesized netlist equal those of the build of commit `d65b4d5`, made before the grade's work. The release run of 3.0 rebuilt the 1.0 and 2.0 databases bit for bit: their DEF, routed and synthesized netlists and GDS, and the grade's placed DEF, equal those built on the same machine from commit `b44620f`, made before the derivative's work.
+Every target of the requirements and every locked goal is met by the release runs of 1.0, 1.1, 2.0, 3.0, 3.1, 4.0 and 4.1, and the project's own checks pass on the seven layouts. Release 4.1's run signed off 4.1 alone, rebuilt 1.0 to 4.0 equal to their recorded digests and ran sign-off's structure check on their six configurations, whose other checks stand from the release run of 4.0. The release run of 4.0 rebuilt 1.0 to 3.1 byte for byte against the digests of a clean build of `c3ec48c`. RTL freeze stands at commit `0bfc62c`; releases 1.1, 2.0, 3.0 and 3.1 change it only through `eco/`. The release run of 2.0 rebuilt the 1.0 database bit for bit: its DEF, routed netlist and synthesized netlist equal those of the build of commit `d65b4d5`, made before the grade's work. The release run of 3.0 rebuilt the 1.0 and 2.0 databases bit for bit: their DEF, routed and synthesized netlists and GDS, and the grade's placed DEF, equal those built on the same machine from commit `b44620f`, made before the derivative's work.
 
 Closed:
 
@@ -278,9 +327,11 @@ Closed:
 - release 2.0, the 1.2 GHz grade: its plan and review, constraints, settings and build, its sign-off under the release bars, the project's own checks on its layout, its views and the equivalence proof of its placed netlist;
 - release 3.0, the compact derivative: its plan and review, outline, pin plan, floorplan, spare cells, settings and build, its sign-off under the release bars, the project's own checks and the floorplan check on its layout (each planted as a fault), its views and the equivalence proof of its placed netlist;
 - release 3.1: `HALT_ON_ERROR` and register map version 2 in the interface, the RTL and bench patches, the metal-only change on 22 spare cells in M1 to M4, its plan and review, its sign-off with the `[frozen]` table under the release bars, the own checks and the floorplan check on its layout, its views and both equivalence proofs;
-- release 4.0: the power breakdown of 3.1, the plan and its review, the RTL patch, the layout, its sign-off under the release bars, the own checks with the lockstep and gate activity checks, its views, the equivalence proofs of its placed and final netlists and the rebuild digests.
+- release 4.0: the power breakdown of 3.1, the plan and its review, the RTL patch, the layout, its sign-off under the release bars, the own checks with the lockstep and gate activity checks, its views, the equivalence proofs of its placed and final netlists and the rebuild digests;
+- release 4.1: the port-side `ERROR.DQ` check and the residual write rule (RTL patch), `scan_en` timed in shift, the directed error-timing bench, the plan and its review, the layout, its sign-off under the release bars, the own checks, lockstep against 4.0, its views and equivalence proofs;
+- every sign-off configuration names each waived descriptor, write-data and cost bit on its own, and sign-off's structure check passes on all seven.
 
-Open: the known limitations above, and the items open in release 1.1, which hold for 2.0, 3.0, 3.1 and 4.0 as well.
+Open: the known limitations above, and the items open in release 1.1, which hold for 2.0, 3.0, 3.1, 4.0 and 4.1 as well.
 
 ## Reference model
 
@@ -288,7 +339,7 @@ The reference model is `model/rte_model_pkg.sv`, a SystemVerilog package. `tile`
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's check and the unit tests in the simulator, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow from synthesis through placement with scan stitched, placed timing, the floorplan check, the equivalence proof of the placed netlist and sign-off's early checks on the placed DEF. It also proves the scaling register's hold property (`make test-formal`). For the 1.2 GHz grade CI runs sign-off's function checks at 0.833 ns, the grade's flow through placement with the same checks, the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks. For the compact derivative CI runs its flow through placement with the same strict checks (placed timing and the derivative's floorplan check), the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks on its placed DEF, and for release 4.0 the same on its flow, the locked bench on the thrice-patched RTL and the lockstep check; on a clean clone of `79ecc4c` with an empty HOME, `.ci/run` passed in 21 min 4 s while the release run of 4.0 was under way, a little over the 20 minutes that CI aims at. `make signoff` first compares the routed DEF, final netlist and GDS of every release that it rebuilds with the digests in `runs/release_hashes.txt` (written from a clean build of `c3ec48c` at 8 threads, `make release-hashes`), and fails on a difference, then rebuilds every stage to GDS and the hand-off views of release 1.0, the change of release 1.1, the 1.2 GHz grade, the compact derivative, the metal-only change of release 3.1 and release 4.0, runs the whole sign-off of the six configurations (`signoff/bullhead_rte.toml`, `signoff/bullhead_rte_eco.toml`, `signoff/bullhead_rte_1200.toml`, `signoff/bullhead_rte_compact.toml`, `signoff/bullhead_rte_compact_eco.toml` and `signoff/bullhead_rte_compact_lp.toml`), and then the floorplan check, the project's own checks and the checks of the views on each layout, the equivalence proofs of the 1.1 change, the grade, the derivative, the 3.1 change and 4.0's placed and final netlists, the power tables of 3.1 and 4.0 and 4.0's lockstep and gate activity checks; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. A sign-off run starts only while the peak memory of the runs under way and its own, as measured in the last release run (`runs/signoff_memory.csv`, renewed by `make signoff-memory`), fit the memory free at the start less 15% of the machine's (`SIGNOFF_KEEP_FREE`), because three runs side by side once left under 1 GB of 47 GB free. It writes its times, each run's measured peak and the peak memory in use to `build/flow/signoff_times.txt` and `build/flow/signoff_memory.csv`. In the release run of 4.0 on 15 cores the whole `make signoff` took 190 minutes: 11 for the flows and views, 146 for the six sign-off runs at four jobs each, two at a time by their measured peaks (14.9 to 19.3 GB each), with at most 31.3 GB of 48 GB in use and at least 17.0 GB free, and 34 for the own checks, view checks, power tables and proofs. CI also runs the patched bench of release 1.1 and the twice-patched bench of release 3.1. `make own-checks` runs the project's own checks on the final layout, `make handoff` writes the hand-off views, and `make views` renews the committed ones.
+The test command is `make ci`. It runs the reference model's check and the unit tests in the simulator, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow from synthesis through placement with scan stitched, placed timing, the floorplan check, the equivalence proof of the placed netlist and sign-off's early checks on the placed DEF. It also proves the scaling register's hold property (`make test-formal`). For the 1.2 GHz grade CI runs sign-off's function checks at 0.833 ns, the grade's flow through placement with the same checks, the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks. For the compact derivative CI runs its flow through placement with the same strict checks (placed timing and the derivative's floorplan check), the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks on its placed DEF, and for release 4.1 the same on its flow, the locked bench on 4.1's RTL, the lockstep check against 4.0 and the error-timing bench with its planted fault (release 4.0's flow and lockstep, whose inputs do not change, left CI with 4.1's arrival and are held by `make signoff`'s digests). On a clean clone of `5497ba5` with an empty HOME, `.ci/run` passed in 42 min 49 s while 4.1's release run was under way beside it, over the 20 minutes that CI aims at. `make signoff` first compares the routed DEF, final netlist and GDS of every release that it rebuilds with the digests in `runs/release_hashes.txt` (written from a clean build of `c3ec48c` at 8 threads, `make release-hashes`), and fails on a difference, then rebuilds every stage to GDS and the hand-off views of release 1.0, the change of release 1.1, the 1.2 GHz grade, the compact derivative, the metal-only change of release 3.1, release 4.0 and release 4.1, runs the whole sign-off of the seven configurations (`signoff/bullhead_rte.toml`, `signoff/bullhead_rte_eco.toml`, `signoff/bullhead_rte_1200.toml`, `signoff/bullhead_rte_compact.toml`, `signoff/bullhead_rte_compact_eco.toml`, `signoff/bullhead_rte_compact_lp.toml` and `signoff/bullhead_rte_compact_lp41.toml`), and then the floorplan check, the project's own checks and the checks of the views on each layout, the equivalence proofs of the 1.1 change, the grade, the derivative, the 3.1 change and the placed and final netlists of 4.0 and 4.1, the power tables of 3.1, 4.0 and 4.1, the lockstep and gate activity checks of 4.0 and 4.1 and the error-timing bench; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. `make signoff-4.1` runs the part that release 4.1 changed: the digests, 4.1's whole sign-off, sign-off's structure check alone on the other six configurations (`make signoff-structure`) and 4.1's own checks. A sign-off run starts only while the peak memory of the runs under way and its own, as measured in the last release run (`runs/signoff_memory.csv`, renewed by `make signoff-memory`), fit the memory free at the start less 15% of the machine's (`SIGNOFF_KEEP_FREE`), because three runs side by side once left under 1 GB of 47 GB free. It writes its times, each run's measured peak and the peak memory in use to `build/flow/signoff_times.txt` and `build/flow/signoff_memory.csv`. The whole `make signoff` has not been run since release 4.1 was added. In the release run of 4.0 on 15 cores it took 190 minutes: 11 for the flows and views, 146 for the six sign-off runs at four jobs each, two at a time by their measured peaks (14.9 to 19.3 GB each), with at most 31.3 GB of 48 GB in use and at least 17.0 GB free, and 34 for the own checks, view checks, power tables and proofs. CI also runs the patched bench of release 1.1 and the twice-patched bench of release 3.1. `make own-checks` runs the project's own checks on the final layout, `make handoff` writes the hand-off views, and `make views` renews the committed ones.
 
 Needed on the machine:
 
@@ -302,16 +353,16 @@ Stage outputs go to `build/`, which is never committed.
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification (the plan), the interface, the transform matrices, the integration notes, the design review, and the plans of the 1.1 change, the 1.2 GHz grade, the compact derivative and the 3.1 change |
+| `doc/` | the specification (the plan), the interface, the transform matrices, the integration notes, the design review, and the plans of the 1.1 change, the 1.2 GHz grade, the compact derivative, the 3.1 change, the 4.0 power recovery and release 4.1 |
 | `rtl/` | the RTL, one module per file; `rtl/macros/` holds the behavioural models of the two SRAM macros |
 | `model/` | the reference model, a SystemVerilog package |
 | `tb/` | the top-level testbench, the gate bench and the property proof |
-| `tests/` | the model check, unit tests, planted faults and test inputs |
-| `constraints/` | SDC for the `func` and `shift` modes, and in `constraints/1200` those of the 1.2 GHz grade |
-| `flow/` | one Tcl script per stage, and the settings; `flow/1200` holds the grade's settings and its own stages, `flow/compact` those of the compact derivative, and `flow/eco_metal.tcl` is the metal-only change of 3.1 |
+| `tests/` | the model check, unit tests, the error-timing bench, planted faults and test inputs |
+| `constraints/` | SDC for the `func` and `shift` modes, in `constraints/1200` those of the 1.2 GHz grade, and in `constraints/4.1` those of release 4.1 (`scan_en` timed in shift) |
+| `flow/` | one Tcl script per stage, and the settings; `flow/1200` holds the grade's settings and its own stages, `flow/compact` those of the compact derivative, `flow/lp` those of releases 4.0 and 4.1, and `flow/eco_metal.tcl` is the metal-only change of 3.1 |
 | `scripts/`, `checks/` | the floorplan check, the layout helpers and the project's own sign-off checks |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `runs/` | the run table, the run records and the layout pictures |
-| `views/` | the committed hand-off views: LEF abstract and timing models of 1.0, generated by `make views`, of 1.1 in `views/1.1`, generated by `make eco-views`, of 2.0 in `views/2.0`, generated by `make grade-views`, of 3.0 in `views/3.0`, generated by `make compact-views`, of 3.1 in `views/3.1`, generated by `make compact-eco-views`, and of 4.0 in `views/4.0`, generated by `make lp-views` |
-| `eco/` | the patches of release 1.1 to the RTL and the testbench, those of release 3.1 applied after them, and the RTL patch of release 4.0 applied after both |
+| `views/` | the committed hand-off views: LEF abstract and timing models of 1.0, generated by `make views`, of 1.1 in `views/1.1`, generated by `make eco-views`, of 2.0 in `views/2.0`, generated by `make grade-views`, of 3.0 in `views/3.0`, generated by `make compact-views`, of 3.1 in `views/3.1`, generated by `make compact-eco-views`, of 4.0 in `views/4.0`, generated by `make lp-views`, and of 4.1 in `views/4.1`, generated by `make lp41-views` |
+| `eco/` | the patches of release 1.1 to the RTL and the testbench, those of release 3.1 applied after them, the RTL patch of release 4.0 applied after both, and that of release 4.1 applied after it |
 | `tools/` | everything that names a tool: make include, synthesis script, hooks, versions |
