@@ -339,7 +339,7 @@ The reference model is `model/rte_model_pkg.sv`, a SystemVerilog package. `tile`
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's check and the unit tests in the simulator, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow from synthesis through placement with scan stitched, placed timing, the floorplan check, the equivalence proof of the placed netlist and sign-off's early checks on the placed DEF. It also proves the scaling register's hold property (`make test-formal`). For the 1.2 GHz grade CI runs sign-off's function checks at 0.833 ns, the grade's flow through placement with the same checks, the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks. For the compact derivative CI runs its flow through placement with the same strict checks (placed timing and the derivative's floorplan check), the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks on its placed DEF, and for release 4.1 the same on its flow, the locked bench on 4.1's RTL, the lockstep check against 4.0 and the error-timing bench with its planted fault (release 4.0's flow and lockstep, whose inputs do not change, left CI with 4.1's arrival and are held by `make signoff`'s digests). On a clean clone of `5497ba5` with an empty HOME, `.ci/run` passed in 42 min 49 s while 4.1's release run was under way beside it, over the 20 minutes that CI aims at. `make signoff` first compares the routed DEF, final netlist and GDS of every release that it rebuilds with the digests in `runs/release_hashes.txt` (written from a clean build of `c3ec48c` at 8 threads, `make release-hashes`), and fails on a difference, then rebuilds every stage to GDS and the hand-off views of release 1.0, the change of release 1.1, the 1.2 GHz grade, the compact derivative, the metal-only change of release 3.1, release 4.0 and release 4.1, runs the whole sign-off of the seven configurations (`signoff/bullhead_rte.toml`, `signoff/bullhead_rte_eco.toml`, `signoff/bullhead_rte_1200.toml`, `signoff/bullhead_rte_compact.toml`, `signoff/bullhead_rte_compact_eco.toml`, `signoff/bullhead_rte_compact_lp.toml` and `signoff/bullhead_rte_compact_lp41.toml`), and then the floorplan check, the project's own checks and the checks of the views on each layout, the equivalence proofs of the 1.1 change, the grade, the derivative, the 3.1 change and the placed and final netlists of 4.0 and 4.1, the power tables of 3.1, 4.0 and 4.1, the lockstep and gate activity checks of 4.0 and 4.1 and the error-timing bench; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. `make signoff-4.1` runs the part that release 4.1 changed: the digests, 4.1's whole sign-off, sign-off's structure check alone on the other six configurations (`make signoff-structure`) and 4.1's own checks. A sign-off run starts only while the peak memory of the runs under way and its own, as measured in the last release run (`runs/signoff_memory.csv`, renewed by `make signoff-memory`), fit the memory free at the start less 15% of the machine's (`SIGNOFF_KEEP_FREE`), because three runs side by side once left under 1 GB of 47 GB free. It writes its times, each run's measured peak and the peak memory in use to `build/flow/signoff_times.txt` and `build/flow/signoff_memory.csv`. The whole `make signoff` has not been run since release 4.1 was added. In the release run of 4.0 on 15 cores it took 190 minutes: 11 for the flows and views, 146 for the six sign-off runs at four jobs each, two at a time by their measured peaks (14.9 to 19.3 GB each), with at most 31.3 GB of 48 GB in use and at least 17.0 GB free, and 34 for the own checks, view checks, power tables and proofs. CI also runs the patched bench of release 1.1 and the twice-patched bench of release 3.1. `make own-checks` runs the project's own checks on the final layout, `make handoff` writes the hand-off views, and `make views` renews the committed ones.
+The test command is `make ci`. It runs the reference model's check and the unit tests in the simulator, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow from synthesis through placement with scan stitched, placed timing, the floorplan check, the equivalence proof of the placed netlist and sign-off's early checks on the placed DEF. It also proves the scaling register's hold property (`make test-formal`). For the 1.2 GHz grade CI runs sign-off's function checks at 0.833 ns, the grade's flow through placement with the same checks, the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks. For the compact derivative CI runs its flow through placement with the same strict checks (placed timing and the derivative's floorplan check), the equivalence proof of its placed netlist against the patched RTL and sign-off's early checks on its placed DEF, and for release 4.1 the same on its flow, the locked bench on 4.1's RTL, the lockstep check against 4.0 and the error-timing bench with its planted fault (release 4.0's flow and lockstep, whose inputs do not change, left CI with 4.1's arrival and are held by `make signoff`'s digests). On a clean clone of `32c3173` with an empty HOME and nothing else running, `.ci/run` passed in 38 min 42 s, nearly twice the 20 minutes that CI aims at: the mutants take 7 minutes and each of the four early runs about 3 to 4 minutes in its constraint check. `make signoff` first compares the routed DEF, final netlist and GDS of every release that it rebuilds with the digests in `runs/release_hashes.txt` (written from a clean build of `c3ec48c` at 8 threads, `make release-hashes`), and fails on a difference, then rebuilds every stage to GDS and the hand-off views of release 1.0, the change of release 1.1, the 1.2 GHz grade, the compact derivative, the metal-only change of release 3.1, release 4.0 and release 4.1, runs the whole sign-off of the seven configurations (`signoff/bullhead_rte.toml`, `signoff/bullhead_rte_eco.toml`, `signoff/bullhead_rte_1200.toml`, `signoff/bullhead_rte_compact.toml`, `signoff/bullhead_rte_compact_eco.toml`, `signoff/bullhead_rte_compact_lp.toml` and `signoff/bullhead_rte_compact_lp41.toml`), and then the floorplan check, the project's own checks and the checks of the views on each layout, the equivalence proofs of the 1.1 change, the grade, the derivative, the 3.1 change and the placed and final netlists of 4.0 and 4.1, the power tables of 3.1, 4.0 and 4.1, the lockstep and gate activity checks of 4.0 and 4.1 and the error-timing bench; `make signoff SIGNOFF_FLAGS=--release` applies the release bars. `make signoff-4.1` runs the part that release 4.1 changed: the digests, 4.1's whole sign-off, sign-off's structure check alone on the other six configurations (`make signoff-structure`) and 4.1's own checks. A sign-off run starts only while the peak memory of the runs under way and its own, as measured in the last release run (`runs/signoff_memory.csv`, renewed by `make signoff-memory`), fit the memory free at the start less 15% of the machine's (`SIGNOFF_KEEP_FREE`), because three runs side by side once left under 1 GB of 47 GB free. It writes its times, each run's measured peak and the peak memory in use to `build/flow/signoff_times.txt` and `build/flow/signoff_memory.csv`. The whole `make signoff` has not been run since release 4.1 was added. In the release run of 4.0 on 15 cores it took 190 minutes: 11 for the flows and views, 146 for the six sign-off runs at four jobs each, two at a time by their measured peaks (14.9 to 19.3 GB each), with at most 31.3 GB of 48 GB in use and at least 17.0 GB free, and 34 for the own checks, view checks, power tables and proofs. CI also runs the patched bench of release 1.1 and the twice-patched bench of release 3.1. `make own-checks` runs the project's own checks on the final layout, `make handoff` writes the hand-off views, and `make views` renews the committed ones.
 
 Needed on the machine:
 
