@@ -24,7 +24,7 @@ Faults in 4.0
      - when the descriptor is processed
      - until the residual beats taken before it have left the intake; no bound
 
-With ``HALT_ON_ERROR`` 1 the late bit lets descriptors be taken long after the faulty beat. In the case of the directed test (a 16x16, a 4x8 and an 8x8 CU, the first beat of the third region returned with a wrong tag at edge X), 4.0 sets ``ERROR.DQ`` at X+284, and at X+1,205 with ``rec_ready`` low for 1,000 cycles.
+With ``HALT_ON_ERROR`` 1 the late bit lets descriptors be taken long after the faulty beat. In the directed bench's case (a 16x16, a 4x8 and an 8x8 CU, the first beat of the third region returned with a wrong tag at edge X), 4.0 sets ``ERROR.DQ`` at X+279, and at X+1,207 with ``rec_ready`` low for 1,000 cycles (run record Release 4.1).
 
 The ``shift`` constraints of releases 1.0 to 4.0 hold ``scan_en`` at 1 by case analysis, and the ``func`` constraints at 0, so no path from the ``scan_en`` port to a scan flop's enable or a clock gate's test enable is timed in either mode. Each scan pattern lowers ``scan_en`` before its capture edge and raises it after, so these are real paths.
 

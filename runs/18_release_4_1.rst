@@ -31,7 +31,8 @@ cause, a judgment made after a wait with no bound, stood behind
 ``ERROR.UNSUPPORTED``, ``ERROR.TAG`` and ``REJECTED`` (judged when the
 descriptor is processed): a residual write lost its bank to every read. In the
 directed bench's bank contention 4.0 set these bits 31 to 35 edges after the
-event, with ``res_ready`` low for 32 cycles.
+event, and changed ``REJECTED`` 31 to 38 edges after it, with ``res_ready`` low
+for 32 cycles.
 
 Fix
 ~~~
@@ -58,9 +59,12 @@ of 4.1 hold no case on ``scan_en``.
    * - halt: last edge a descriptor could be taken
      - X+66 and later
      - X+2
-   * - bank contention: worst of ``RESIDUAL``, ``UNSUPPORTED``, ``TAG``, ``REJECTED``
+   * - bank contention: worst of ``RESIDUAL``, ``UNSUPPORTED``, ``TAG``
      - +35
      - +24
+   * - bank contention: worst change of ``REJECTED``
+     - +38
+     - +22
    * - bank contention: longest ``res_ready`` low with a beat offered
      - 32 cycles
      - 17 cycles

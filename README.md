@@ -33,7 +33,7 @@ This table gives releases 1.0 and 1.1 at 1.0 GHz, and releases 2.0, 3.0, 3.1, 4.
 
 ## Release 4.1, error timing and scan enable
 
-Release 4.1 is release 4.0 with two faults corrected. `ERROR.DQ` was set only when the inverse lane took the faulty dequantized beat out of its intake, so behind a busy lane, or with `rec_ready` low, it came hundreds or thousands of cycles after the beat (X+279 and X+1,207 in the directed bench), and with `HALT_ON_ERROR` descriptors were still taken meanwhile. `ERROR.RESIDUAL`, `ERROR.UNSUPPORTED`, `ERROR.TAG` and `REJECTED` waited for a residual intake whose writes lost their bank to every read. And the `shift` constraints held `scan_en` at 1 by case analysis, as the `func` constraints hold it at 0, so none of its paths was timed. In 4.1 each dequantized beat is judged at the port in the cycle after it is taken, so `ERROR.DQ` is set at X+1; a residual write that has waited 16 cycles goes ahead of the reads of its bank, so the other bits and `REJECTED` change within 36 edges of their event; and the `shift` constraints of 4.1 (`constraints/4.1`) time `scan_en` with its 4 ns budget. It is a drop-in for 4.0: the same pins, pin order and register map (`ID` 0x52544502), and under the locked bench the same value at every output in every cycle, which the lockstep check against 4.0 shows. The plan and its review are in `doc/release_4_1.rst` and `doc/design_review.rst`, and the run is [runs/18_release_4_1.rst](runs/18_release_4_1.rst). The RTL change is `eco/rtl_4_1.patch`, applied after 4.0's patch, and the layout is built by `make lp41-TARGET` into `build/compact_lp41` by 4.0's flow, scripts and settings unchanged. The 4.1 layout needs no ECO or metal-only script: `flow/eco_functional.tcl` (release 1.1, commit `301e88a`) and `flow/eco_metal.tcl` (release 3.1, commit `d85f29b`) stay in the tree for the rebuilds of those releases in `make signoff`, and CI runs neither.
+Release 4.1 is release 4.0 with every `ERROR` bit and count set within 64 cycles of its event at a port and `scan_en` timed in shift mode. Each dequantized beat is judged at the port in the cycle after it is taken, so `ERROR.DQ` is set at X+1 for a beat taken at edge X, whether `rec_ready` is high or low; a residual write that has waited 16 cycles goes ahead of the reads of its bank, so `ERROR.RESIDUAL`, `ERROR.UNSUPPORTED`, `ERROR.TAG` and `REJECTED` change within 36 edges of their event; and the `shift` constraints of 4.1 (`constraints/4.1`) hold no case on `scan_en`, so its paths are timed with its 4 ns budget. It is a drop-in for 4.0: the same pins, pin order and register map (`ID` 0x52544502), and under the locked bench the same value at every output in every cycle, which the lockstep check against 4.0 shows. The plan and its review are in `doc/release_4_1.rst` and `doc/design_review.rst`, and the run is [runs/18_release_4_1.rst](runs/18_release_4_1.rst). The RTL change is `eco/rtl_4_1.patch`, applied after 4.0's patch, and the layout is built by `make lp41-TARGET` into `build/compact_lp41` by 4.0's flow, scripts and settings unchanged. The 4.1 layout needs no ECO or metal-only script: `flow/eco_functional.tcl` (release 1.1, commit `301e88a`) and `flow/eco_metal.tcl` (release 3.1, commit `d85f29b`) stay in the tree for the rebuilds of those releases in `make signoff`, and CI runs neither.
 
 ![Routed layout of release 4.1](runs/routed_lp41.png)
 
@@ -44,7 +44,7 @@ Release 4.1 is commit `08d5ed8`. Its figures are from the release run of that co
 | target | limit | 4.1 | 4.0 | measured by |
 |---|---|---|---|---|
 | `ERROR.DQ` after a faulty dequantized beat at edge X | within 64 cycles | X+1, with `rec_ready` high or low | X+279; X+1,207 with `rec_ready` low | `make error-timing` (21 of 21 pass on 4.1; on 4.0 the dequantized cases fail, `make error-timing-faults`) |
-| `ERROR.RESIDUAL`, `UNSUPPORTED`, `TAG` and `REJECTED` under bank contention | within 64 cycles (4.1: 36 edges) | +24 at worst, `res_ready` low at most 17 cycles | +35 at worst, `res_ready` low 32 cycles | `make error-timing` |
+| `ERROR.RESIDUAL`, `UNSUPPORTED`, `TAG` and `REJECTED` under bank contention | within 64 cycles (4.1: 36 edges) | +24 at worst, `res_ready` low at most 17 cycles | `ERROR` bits +35 and `REJECTED` +38 at worst, `res_ready` low 32 cycles | `make error-timing` |
 | halt on error: last descriptor after a faulty beat at X | by X+65 | X+2 | X+66 and later | `make error-timing` |
 | `scan_en` paths in shift | timed, no negative slack | +5.25 ns at SS, worst at a unit gate's test enable; timed at the slow, typical and fast corners | not timed | sign-off `slack` |
 | core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | +40.0 ps | +43.4 ps | sign-off `slack` |
@@ -130,7 +130,6 @@ What differs from 3.1 for the chip is in the integration notes: the timing model
 
 Known limitations of 4.0, beside those of 3.1:
 
-- `ERROR.DQ` is set only when the inverse lane takes the faulty dequantized beat from its intake, so behind a busy lane it comes hundreds of cycles after the beat, and with `rec_ready` held low it has no bound (X+284 and X+1,207 in the directed bench); with `HALT_ON_ERROR` a descriptor can then still be taken long after the event. `ERROR.RESIDUAL`, `ERROR.UNSUPPORTED` and `REJECTED` wait for the residual intake, whose writes lose their bank to every read, so their 64-cycle bound rests on the traffic (at most 35 edges in the directed bench's bank contention). `scan_en` is held by case analysis in both modes, so none of its paths to the scan flops and clock-gate test enables is timed. Release 4.1 corrects all three.
 - No own proof holds the thrice-patched RTL to the twice-patched RTL. The change keeps every register's value, but the equivalence checker compares the macros at their pins, where the gated clock differs by design, and its reference must be a netlist on one side while synthesis refuses the macro model's 16,384-bit memory. The lockstep check, the locked bench and sign-off's `equiv` and `rtl` against the thrice-patched RTL stand in.
 - The flow's input-delay reference on the routed database, with the parasitics read first, is a register whose early arrival at FF lies 1.2 ps from that of sign-off's reference, not within 1 ps, and the flow reads +18.6 ps of hold at the `desc` inputs where sign-off's constraints, read at FF in the timer alone, give +35.5 ps. The integration notes take the smaller figure.
 - The gate activity check and the lockstep check run on the RTL; the netlists are held to it by the equivalence proofs and by sign-off's gate simulation of the locked bench.
@@ -179,7 +178,6 @@ What differs from 3.0 at the ports and registers:
 
 Known limitations of 3.1, beside those of 3.0:
 
-- `ERROR.DQ` is set only when the inverse lane takes the faulty dequantized beat from its intake, so behind a busy lane it comes hundreds of cycles after the beat, and with `rec_ready` held low it has no bound (X+284 and X+1,207 in the directed bench); with `HALT_ON_ERROR` a descriptor can then still be taken long after the event. `ERROR.RESIDUAL`, `ERROR.UNSUPPORTED` and `REJECTED` wait for the residual intake, whose writes lose their bank to every read, so their 64-cycle bound rests on the traffic (at most 35 edges in the directed bench's bank contention). `scan_en` is held by case analysis in both modes, so none of its paths to the scan flops and clock-gate test enables is timed. Release 4.1 corrects all three.
 - The design review of the change came after its first run, not before the patch was written; its findings concerned the plan's evidence and wording and are closed or covered by the bench.
 - The project's own equivalence proof gives the spare flop that holds `control_halt` that register's name in its copy of the changed netlist, because without it the checker found no relation between the registers of the 3.0 and 3.1 syntheses within its time (run record Release 3.1).
 - One spare flop on `axi_clk` is left (`spare_g04_sdfhx1_0`).
@@ -231,7 +229,6 @@ What differs from 1.0:
 
 Known limitations of 3.0, beside those of 1.0 and 1.1 below:
 
-- `ERROR.DQ` is set only when the inverse lane takes the faulty dequantized beat from its intake, so behind a busy lane it comes hundreds of cycles after the beat, and with `rec_ready` held low it has no bound (X+284 and X+1,207 in the directed bench); with `HALT_ON_ERROR` a descriptor can then still be taken long after the event. `ERROR.RESIDUAL`, `ERROR.UNSUPPORTED` and `REJECTED` wait for the residual intake, whose writes lose their bank to every read, so their 64-cycle bound rests on the traffic (at most 35 edges in the directed bench's bank contention). `scan_en` is held by case analysis in both modes, so none of its paths to the scan flops and clock-gate test enables is timed. Release 4.1 corrects all three.
 - Hold at FF meets its limit with 2.8 ps, the thinnest margin of the four layouts (1.0: 8.6 ps). The worst path starts at an input port (`desc_data[4]` into the descriptor register), so its margin at the chip depends on where the chip's clock reaches the driver; the timing models carry it. The place-and-route tool reads the same path at +11.6 ps, 7.0 ps of the gap being the later reference register that its port delays take (run record Release 3.0).
 - Two spare flops were on `axi_clk`, and release 3.1 took one; a change that needs more registers in that domain must take flops on `clk` with a crossing.
 - The layout was built and signed off with the flows at 8 threads only; whether another thread count gives the same database was not tried.
@@ -298,7 +295,7 @@ Release 1.0 is commit `59d9105`. It holds the RTL frozen at `0bfc62c` with its t
 
 Known limitations:
 
-- In releases 1.0, 1.1 and 2.0, `ERROR.DQ` is set only when the inverse lane takes the faulty dequantized beat from its intake, so behind a busy lane it comes hundreds of cycles after the beat, and with `rec_ready` held low it has no bound (X+284 and X+1,207 in the directed bench); with `HALT_ON_ERROR` a descriptor can then still be taken long after the event. `ERROR.RESIDUAL`, `ERROR.UNSUPPORTED` and `REJECTED` wait for the residual intake, whose writes lose their bank to every read, so their 64-cycle bound rests on the traffic (at most 35 edges in the directed bench's bank contention). `scan_en` is held by case analysis in both modes, so none of its paths to the scan flops and clock-gate test enables is timed. Release 4.1 corrects all three.
+- In releases 1.0 to 4.0, `ERROR.DQ` is set only when the inverse lane takes the faulty dequantized beat from its intake, so behind a busy lane it comes hundreds of cycles after the beat, and with `rec_ready` held low it has no bound: on 4.0's RTL the directed bench finds it set at X+279 for a beat taken at edge X, and at X+1,207 with `rec_ready` low for 1,000 cycles (run record Release 4.1). In 3.1 and 4.0, with `HALT_ON_ERROR`, a descriptor can then still be taken long after the event. `ERROR.RESIDUAL`, `ERROR.UNSUPPORTED` and `REJECTED` wait for the residual intake, whose writes lose their bank to every read, so their 64-cycle bound rests on the traffic: in the same bench's bank contention the `ERROR` bits are set at most 35 edges after their event, and `REJECTED` changes at most 38 edges after it. `scan_en` is held by case analysis in both modes, so none of its paths to the scan flops and clock-gate test enables is timed. Release 4.1 corrects all three.
 - The SRAM macros have only typical Liberty views, so timing through them (with a 10% derate), the macros' power and the IR drop are estimates. Power comes from a zero-delay simulation and leaves out glitch power.
 - The 4x4 inverse latency and the 8x8 throughput sit exactly on their limits (20 and 64 cycles), so any pipeline register added to the inverse path or the lanes breaks them.
 - One mutant of the drawn set survives in sign-off: a load of the inverse lane's scaling register, which a property proof (`make test-formal`) shows changes no port or register that the specification defines. The inverse lane's gate-enable mutant is caught only by the gate bench, which sign-off runs as an extra bench that does not count at a release.
